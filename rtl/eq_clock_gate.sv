@@ -1,0 +1,16 @@
+// Latch-based clock gate for one register group.
+module eq_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,     // opens the gate for scan
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_mode),
+    .GCLK (gated_clk)
+  );
+
+endmodule
