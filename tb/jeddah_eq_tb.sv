@@ -1,0 +1,1584 @@
+module jeddah_eq_tb;
+
+  // REGISTER MAP
+  localparam logic [7:0] ADDR_CTRL            = 8'h00;
+  localparam logic [7:0] ADDR_COMMAND         = 8'h04;
+  localparam logic [7:0] ADDR_STATUS          = 8'h08;
+  localparam logic [7:0] ADDR_BIT_COUNT       = 8'h0C;
+  localparam logic [7:0] ADDR_TAP_INDEX       = 8'h10;
+  localparam logic [7:0] ADDR_TAP_DATA        = 8'h14;
+  localparam logic [7:0] ADDR_CENTER_INDEX    = 8'h18;
+  localparam logic [7:0] ADDR_CENTER_VALUE    = 8'h1C;
+  localparam logic [7:0] ADDR_CMA_MODULUS     = 8'h20;
+  localparam logic [7:0] ADDR_DD_THRESHOLD    = 8'h24;
+  localparam logic [7:0] ADDR_LOSS_THRESHOLD  = 8'h28;
+  localparam logic [7:0] ADDR_STEP_LIMITS     = 8'h2C;
+  localparam logic [7:0] ADDR_STEP_RULE       = 8'h30;
+  localparam logic [7:0] ADDR_POWER_RULE      = 8'h34;
+  localparam logic [7:0] ADDR_ERROR_POWER     = 8'h40;
+  localparam logic [7:0] ADDR_POWER_ESTIMATE  = 8'h44;
+  localparam logic [7:0] ADDR_STEP_VALUE      = 8'h48;
+  localparam logic [7:0] ADDR_LOCK_LOSS_COUNT = 8'h4C;
+  localparam logic [7:0] ADDR_ID              = 8'h50;
+
+  localparam logic [1:0] OP_NOP   = 2'b00;
+  localparam logic [1:0] OP_READ  = 2'b01;
+  localparam logic [1:0] OP_WRITE = 2'b10;
+
+  localparam logic [31:0] CTRL_RUN    = 32'h1;
+  localparam logic [31:0] CTRL_FREEZE = 32'h2;
+  localparam logic [31:0] COMMAND_RESTART        = 32'h1;
+  localparam logic [31:0] COMMAND_CLEAR_COUNTERS = 32'h2;
+  localparam logic [31:0] STATUS_READY       = 32'h001;
+  localparam logic [31:0] STATUS_ACTIVE      = 32'h002;
+  localparam logic [31:0] STATUS_TAP_REFUSED = 32'h100;
+  localparam logic [31:0] ID_MARK            = 32'h4A45_0000;
+
+  // SCENARIO LIMITS
+  localparam int BEAT_MAX     = 1 << 17;
+  localparam int EVENT_MAX    = 1 << 12;
+  localparam int DECISION_MAX = 1 << 16;
+
+  // RING EXPECTATIONS
+  localparam logic [3:0] KIND_EXECUTED    = 4'd1;
+  localparam logic [3:0] KIND_NOP         = 4'd2;
+  localparam logic [3:0] KIND_NO_RESPONSE = 4'd3;
+  localparam logic [3:0] KIND_BUSY        = 4'd4;
+  localparam logic [3:0] KIND_ZERO        = 4'd5;
+  localparam logic [3:0] KIND_POLL        = 4'd6;
+  localparam logic [3:0] KIND_ANY         = 4'd7;
+  localparam logic [1:0] MODE_FRAME  = 2'd0;
+  localparam logic [1:0] MODE_DOUBLE = 2'd1;
+  localparam logic [1:0] MODE_RAW    = 2'd2;
+
+  localparam int PACE_FULL   = 0;
+  localparam int PACE_SLOW   = 1;
+  localparam int PACE_RANDOM = 2;
+
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [47:0] frame;    // command as loaded, for the echo
+    logic [31:0] data;     // expected read data
+    logic [31:0] mask;     // read data bits compared
+    logic        error;    // expected error flag
+    logic [31:0] tag;
+    logic [31:0] epoch;
+  } ring_outcome_t;
+
+  typedef struct packed {
+    logic [1:0]   mode;
+    logic [127:0] raw_bits;
+    logic [7:0]   raw_length;
+    logic         sets_run;
+    ring_outcome_t outcome;
+  } ring_request_t;
+
+  // CLOCKS, RESETS AND PORTS
+  real         period_ns;
+  real         ring_period_ns;
+  logic        clk;
+  logic        ring_clk;
+  logic        rst_n;
+  logic        ring_rst_n;
+  logic [47:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  wire         s_axis_tready;
+  wire  [7:0]  m_axis_tdata;
+  wire         m_axis_tvalid;
+  logic        m_axis_tready;
+  logic        ring_din;
+  logic        ring_load;
+  wire         ring_dout;
+  wire  [8:0]  scan_out;
+
+  jeddah_eq dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_din      (ring_din),
+    .ring_load     (ring_load),
+    .ring_dout     (ring_dout),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  string scenario;
+  int    seed;
+  int    pace;
+  bit    backpressure;
+  int    halt_count;
+  int    refused_count;
+  bit    measure;
+  bit    sweep;
+  int unsigned random_state;
+
+  // SCENARIO
+  logic [31:0] scenario_counts [0:2];
+  logic [47:0] stim [0:BEAT_MAX-1];
+  logic [79:0] events [0:EVENT_MAX-1];
+  logic [7:0]  expected_beats [0:DECISION_MAX-1];
+  int          beat_count;
+  int          event_count;
+  int          decision_count;
+  int          bit_count;
+  int          event_index;
+
+  // CHECK STATE
+  int      errors;
+  int      cycle;
+  realtime last_progress;
+  int      protocol_violations [0:1];
+  int      tx_count;              // beats accepted since the last core reset
+  int      rx_count;              // decision beats received since the last core reset
+  int      stream_limit;          // beats the player lets the source offer
+  int      pace_wait;
+  int      release_edges;
+  logic    core_in_reset;
+  bit      run_loaded;            // a RUN write has been loaded since the last core reset
+  int      beat_cycle [0:DECISION_MAX-1];
+  realtime beat_time [0:DECISION_MAX-1];
+  int      stall_cycles;
+
+  // RUN COVERAGE
+  // Counts that show the run exercised what it was chosen for.
+  int      halts_done;
+  int      refusals_done;
+  int      sink_full_cycles;
+  int      source_stall_cycles;
+  int      idle_slots;
+  int      last_bit_cycle;
+
+  // REGISTER SHADOWS
+  logic [31:0] register_shadow [0:15];   // read-write registers, by word address
+  logic [31:0] ctrl_shadow;
+  logic [31:0] tap_index_shadow;
+  logic        tap_refused_shadow;
+  int          clear_low;             // slots completed when the counters were last cleared, window
+  int          clear_high;
+  int          model_clear_slot;
+  bit          bench_cleared;
+  int          lock_loss_before_clear;
+  logic [7:0]  lane_count;
+  logic [7:0]  slot_length;
+  logic [31:0] id_value;
+  bit          id_known;
+
+  // RING HOST STATE
+  ring_request_t ring_queue [$];
+  ring_request_t ring_current;
+  bit            ring_current_valid;
+  int            ring_position;
+  int            ring_double_pending;
+  ring_outcome_t  ring_in_core;          // command whose response the next load captures
+  ring_outcome_t  ring_collecting;       // response being shifted out
+  int            ring_collect_count;
+  logic [47:0]   ring_collect_bits;
+  bit            ring_first_load;
+  int            ring_next_tag;
+  int            ring_loaded_tag;
+  logic [47:0]   ring_response [int];
+  bit            ring_response_done [int];
+  logic          raw_samples [0:127];
+  bit            core_ready_known;
+  int            handshake_epoch;
+  int            handshake_count;        // commands executed since both handshake ends were last reset
+  bit            handshake_count_known;
+
+  // SMALL HELPERS
+  // Decision mismatches and other mismatches are printed up to their own limits, so that a
+  // broken stream does not hide a ring or register fault.
+  int decision_errors;
+
+  function automatic void fail(string message);
+    errors = errors + 1;
+    if (errors - decision_errors <= 40)
+      $display("MISMATCH run=%s cycle=%0d time=%0t ps: %s", test_name, cycle, $time, message);
+  endfunction
+
+  function automatic void fail_decision(string message);
+    decision_errors = decision_errors + 1;
+    errors = errors + 1;
+    if (decision_errors <= 12)
+      $display("MISMATCH run=%s cycle=%0d time=%0t ps: %s", test_name, cycle, $time, message);
+  endfunction
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic logic [47:0] command_frame(logic [1:0] op, logic [7:0] address, logic [31:0] data);
+    return {op, 6'b0, address, data};
+  endfunction
+
+  // SCENARIO FILES
+  function automatic int count_lines(string path);
+    int    fd;
+    int    lines;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return -1;
+    end
+    lines = 0;
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() > 1)
+        lines = lines + 1;
+    end
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  task automatic load_scenario(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    if (count_lines({folder, "counts.hex"}) != 3) begin
+      fail({"bad or missing ", folder, "counts.hex"});
+      finish_run();
+    end
+    $readmemh({folder, "counts.hex"}, scenario_counts);
+    beat_count = int'(scenario_counts[0]);
+    event_count = int'(scenario_counts[1]);
+    decision_count = int'(scenario_counts[2]);
+    bit_count = beat_count / 2;
+    if (beat_count > BEAT_MAX || event_count > EVENT_MAX || decision_count > DECISION_MAX
+        || beat_count % 2 != 0 || decision_count != bit_count) begin
+      fail($sformatf("scenario %s: counts %0d beats, %0d events, %0d decisions do not fit the bench",
+                     name, beat_count, event_count, decision_count));
+      finish_run();
+    end
+    if (count_lines({folder, "stim.hex"}) != beat_count
+        || count_lines({folder, "expect.hex"}) != decision_count
+        || (event_count > 0 && count_lines({folder, "events.hex"}) != event_count)) begin
+      fail($sformatf("scenario %s: file lengths differ from counts.hex", name));
+      finish_run();
+    end
+    $readmemh({folder, "stim.hex"}, stim);
+    $readmemh({folder, "expect.hex"}, expected_beats);
+    if (event_count > 0)
+      $readmemh({folder, "events.hex"}, events);
+    for (int index = 1; index < event_count; index++) begin
+      if (events[index][79:48] < events[index-1][79:48])
+        fail($sformatf("scenario %s: event %0d is out of bit order", name, index));
+    end
+    if (event_count > 0 && events[event_count-1][79:48] > bit_count)
+      fail($sformatf("scenario %s: last event lies beyond the stream", name));
+    $display("scenario %s: %0d bits, %0d events", name, bit_count, event_count);
+  endtask
+
+  // CLOCKS
+  task automatic start_clocks();
+    fork
+      begin
+        clk = 1'b0;
+        forever #(period_ns / 2.0) clk = ~clk;
+      end
+      begin
+        ring_clk = 1'b0;
+        #(7.31);
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+  endtask
+
+  // CYCLE COUNT AND RESET VIEW
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      release_edges <= 0;
+    else if (release_edges < 2)
+      release_edges <= release_edges + 1;
+  end
+
+  // The core leaves reset at the second rising edge after rst_n rises, so outputs sampled
+  // at the first two edges still belong to the reset state.
+  assign core_in_reset = !rst_n || release_edges < 2;
+
+  // SAMPLE SOURCE
+  // The slow pace waits up to two slots and a half after each bit (about 2.6 Mb/s on average),
+  // so that many slots are followed by at least one idle slot.
+  function automatic int next_gap();
+    case (pace)
+      PACE_SLOW:   return (tx_count % 2 == 0) ? random_range(0, 2 * int'(slot_length) + 10) : random_range(0, 6);
+      PACE_RANDOM: return (random_next() % 4 == 0) ? random_range(1, 6) : 0;
+      default:     return 0;
+    endcase
+  endfunction
+
+  // The source offers the next beat in the first cycle after rst_n rises. The block must not
+  // accept it before RUN has been written, and the source holds it until it is taken.
+  always @(posedge clk or negedge rst_n or posedge rst_n) begin
+    if (!rst_n) begin
+      s_axis_tvalid <= 1'b0;
+      tx_count = 0;
+      pace_wait = 0;
+    end else begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        tx_count = tx_count + 1;
+        pace_wait = next_gap();
+        last_progress = $realtime;
+
+        // at most 8 decisions owed and 4 beats buffered, with one beat of slack for the
+        // order in which this edge is seen
+        if (tx_count > 2 * (rx_count + 8) + 4 + 1)
+          fail($sformatf("beat %0d accepted with only %0d decisions out", tx_count - 1, rx_count));
+        if (tx_count % 2 == 0) begin
+          if (cycle - last_bit_cycle >= 2 * int'(slot_length))
+            idle_slots = idle_slots + 1;
+          last_bit_cycle = cycle;
+        end
+      end
+      if (!s_axis_tvalid || s_axis_tready) begin
+        if (pace_wait > 0) begin
+          pace_wait = pace_wait - 1;
+          s_axis_tvalid <= 1'b0;
+        end else if (tx_count < stream_limit && tx_count < beat_count) begin
+          s_axis_tvalid <= 1'b1;
+          s_axis_tdata <= stim[tx_count];
+        end else begin
+          s_axis_tvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // SINK ACCEPTANCE RULES
+  always @(posedge clk) begin
+    if (!core_in_reset && s_axis_tready === 1'b1 && !run_loaded)
+      fail("s_axis_tready high before RUN was written after the core reset");
+    if (!core_in_reset && run_loaded && s_axis_tvalid && s_axis_tready === 1'b0)
+      sink_full_cycles = sink_full_cycles + 1;
+    if (!core_in_reset && m_axis_tvalid === 1'b1 && !m_axis_tready)
+      source_stall_cycles = source_stall_cycles + 1;
+  end
+
+  // DECISION SINK
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rx_count = 0;
+    end else if (!core_in_reset && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      if (rx_count >= tx_count / 2)
+        fail($sformatf("decision beat %0d (%02h) with only %0d bits accepted since the core reset",
+                       rx_count, m_axis_tdata, tx_count / 2));
+      else if (rx_count >= decision_count)
+        fail($sformatf("extra decision beat %0d (%02h)", rx_count, m_axis_tdata));
+      else if (m_axis_tdata !== expected_beats[rx_count])
+        fail_decision($sformatf("decision beat %0d: got %02h, expected %02h", rx_count, m_axis_tdata,
+                       expected_beats[rx_count]));
+      if (rx_count < DECISION_MAX) begin
+        beat_cycle[rx_count] = cycle;
+        beat_time[rx_count] = $realtime;
+      end
+      rx_count = rx_count + 1;
+      last_progress = $realtime;
+    end
+
+    // back-pressure in bursts, with long stalls that fill the sink
+    if (!backpressure) begin
+      m_axis_tready <= 1'b1;
+    end else if (stall_cycles > 0) begin
+      stall_cycles = stall_cycles - 1;
+      m_axis_tready <= 1'b0;
+    end else if (random_next() % 300 == 0) begin
+      stall_cycles = random_range(40, 300);
+      m_axis_tready <= 1'b0;
+    end else begin
+      m_axis_tready <= (random_next() % 4 != 0);
+    end
+  end
+
+  // PROTOCOL MONITORS
+  axis_stream_monitor sample_monitor (
+    .clk           (clk),
+    .in_reset      (core_in_reset),
+    .dut_is_source (1'b0),
+    .tdata         (s_axis_tdata),
+    .tvalid        (s_axis_tvalid),
+    .tready        (s_axis_tready),
+    .stream_id     (0),
+    .violations    (protocol_violations[0])
+  );
+
+  axis_stream_monitor decision_monitor (
+    .clk           (clk),
+    .in_reset      (core_in_reset),
+    .dut_is_source (1'b1),
+    .tdata         ({40'd0, m_axis_tdata}),
+    .tvalid        (m_axis_tvalid),
+    .tready        (m_axis_tready),
+    .stream_id     (1),
+    .violations    (protocol_violations[1])
+  );
+
+  // RING RESPONSE CHECK
+  function automatic void check_response(ring_outcome_t outcome, logic [47:0] response);
+    bit          executed_ok;
+    bit          no_response_ok;
+    bit          ok;
+    logic [1:0]  op;
+    op = outcome.frame[47:46];
+    executed_ok = response[47] === 1'b1 && response[46] === 1'b0 && response[45] === outcome.error
+                  && response[44] === 1'b0 && response[43:42] === op && response[41:40] === 2'b00
+                  && response[39:32] === outcome.frame[39:32];
+    if (op == OP_READ)
+      executed_ok = executed_ok && (((response[31:0] ^ outcome.data) & outcome.mask) === 32'd0);
+    else
+      executed_ok = executed_ok && response[31:0] === 32'd0;
+    no_response_ok = response[47:44] === 4'b0100;
+    case (outcome.kind)
+      KIND_EXECUTED:    ok = executed_ok;
+      KIND_NOP:         ok = response === {1'b1, 47'd0};
+      KIND_NO_RESPONSE: ok = no_response_ok;
+      KIND_BUSY:        ok = response[47] === 1'b0 && response[44] === 1'b1;
+      KIND_ZERO:        ok = response === 48'd0;
+      KIND_POLL:        ok = no_response_ok || executed_ok;
+      default:          ok = 1'b1;
+    endcase
+    if (!ok) begin
+      if (op == OP_READ && outcome.kind != KIND_ZERO && outcome.kind != KIND_BUSY)
+        fail($sformatf("ring response %h to %h (kind %0d, tag %0d): expected data %h mask %h error %0d",
+                       response, outcome.frame, outcome.kind, outcome.tag, outcome.data, outcome.mask, outcome.error));
+      else
+        fail($sformatf("ring response %h to %h (kind %0d, tag %0d), expected error %0d",
+                       response, outcome.frame, outcome.kind, outcome.tag, outcome.error));
+    end
+    if (outcome.kind == KIND_POLL && response[47] === 1'b1 && outcome.epoch == handshake_epoch)
+      handshake_count = handshake_count + 1;
+    if (outcome.tag != 0) begin
+      ring_response[outcome.tag] = response;
+      ring_response_done[outcome.tag] = 1'b1;
+    end
+    last_progress = $realtime;
+  endfunction
+
+  function automatic void lose_collection();
+    if (ring_collecting.tag != 0) begin
+      ring_response[ring_collecting.tag] = 48'hxxxx_xxxx_xxxx;
+      ring_response_done[ring_collecting.tag] = 1'b1;
+    end
+  endfunction
+
+  // RING HOST
+  // Inputs change and ring_dout is sampled at the falling edge of ring_clk, half a period
+  // away from the block's sampling edge. The host ticks every period, because the ring shifts
+  // at every rising edge without a load, whether a frame is being sent or not.
+  function automatic void ring_tick();
+    logic         dout;
+    ring_outcome_t captured;
+    dout = ring_dout;
+
+    if (!ring_rst_n) begin
+      if (dout !== 1'b0)
+        fail("ring_dout not low during the ring reset");
+      if (ring_current_valid && ring_current.outcome.tag != 0) begin
+        ring_response[ring_current.outcome.tag] = 48'hxxxx_xxxx_xxxx;
+        ring_response_done[ring_current.outcome.tag] = 1'b1;
+        ring_loaded_tag = ring_current.outcome.tag;
+      end
+      if (ring_collect_count < 48)
+        lose_collection();
+      if (ring_in_core.tag != 0 && !ring_response_done.exists(ring_in_core.tag)) begin
+        ring_response[ring_in_core.tag] = 48'hxxxx_xxxx_xxxx;
+        ring_response_done[ring_in_core.tag] = 1'b1;
+      end
+      ring_current_valid = 1'b0;
+      ring_double_pending = 0;
+      ring_in_core = '0;
+      ring_collecting = '0;
+      ring_collecting.kind = KIND_ZERO;
+      ring_collect_count = 0;
+      ring_first_load = 1'b1;
+      ring_din = 1'b0;
+      ring_load = 1'b0;
+      return;
+    end
+
+    // collect the response shifted out since the last load
+    if (ring_collect_count < 48) begin
+      ring_collect_bits[47 - ring_collect_count] = dout;
+      ring_collect_count = ring_collect_count + 1;
+      if (ring_collect_count == 48)
+        check_response(ring_collecting, ring_collect_bits);
+    end
+
+    // the second load of a double load finds the first command still in the core
+    if (ring_double_pending > 0) begin
+      ring_double_pending = 0;
+      if (ring_collect_count < 48)
+        lose_collection();
+      ring_collecting = '0;
+      ring_collecting.kind = KIND_BUSY;
+      ring_collecting.epoch = handshake_epoch;
+      ring_collect_count = 0;
+      ring_din = 1'b0;
+      ring_load = 1'b1;
+      return;
+    end
+
+    if (!ring_current_valid && ring_queue.size() > 0) begin
+      ring_current = ring_queue.pop_front();
+      ring_current_valid = 1'b1;
+      ring_position = 0;
+    end
+
+    if (!ring_current_valid) begin
+      ring_din = 1'b0;
+      ring_load = 1'b0;
+      return;
+    end
+
+    if (ring_current.mode == MODE_RAW) begin
+      if (ring_position > 0)
+        raw_samples[ring_position - 1] = dout;
+      if (ring_position < int'(ring_current.raw_length)) begin
+        ring_din = ring_current.raw_bits[127 - ring_position];
+        ring_load = 1'b0;
+        ring_position = ring_position + 1;
+      end else begin
+        ring_din = 1'b0;
+        ring_load = 1'b0;
+        ring_current_valid = 1'b0;
+        ring_loaded_tag = ring_current.outcome.tag;
+        ring_response_done[ring_current.outcome.tag] = 1'b1;
+      end
+      return;
+    end
+
+    if (ring_position < 48) begin
+      ring_din = ring_current.outcome.frame[47 - ring_position];
+      ring_load = 1'b0;
+      ring_position = ring_position + 1;
+      return;
+    end
+
+    // load: capture the response of the command in the core, hand over the new one
+    if (ring_collect_count < 48)
+      lose_collection();
+    if (ring_first_load) begin
+      captured = '0;
+      captured.kind = KIND_ZERO;
+    end else begin
+      captured = ring_in_core;
+    end
+    ring_first_load = 1'b0;
+    ring_collecting = captured;
+    ring_collect_count = 0;
+    ring_in_core = ring_current.outcome;
+    ring_in_core.epoch = handshake_epoch;
+    if (ring_current.outcome.kind == KIND_EXECUTED)
+      handshake_count = handshake_count + 1;
+    if (ring_current.outcome.kind == KIND_NOP)
+      handshake_count_known = 1'b0;
+    if (ring_current.sets_run)
+      run_loaded = 1'b1;
+    ring_din = 1'b0;
+    ring_load = 1'b1;
+    ring_current_valid = 1'b0;
+    ring_loaded_tag = ring_current.outcome.tag;
+    if (ring_current.mode == MODE_DOUBLE)
+      ring_double_pending = 1;
+  endfunction
+
+  initial begin
+    ring_din = 1'b0;
+    ring_load = 1'b0;
+    forever begin
+      @(negedge ring_clk);
+      ring_tick();
+    end
+  end
+
+  // RING COMMANDS
+  task automatic ring_submit_request(ring_request_t request, output int tag);
+    tag = ring_next_tag;
+    ring_next_tag = ring_next_tag + 1;
+    request.outcome.tag = tag;
+    ring_queue.push_back(request);
+  endtask
+
+  task automatic ring_command(logic [1:0] op, logic [7:0] address, logic [31:0] data, logic [3:0] kind,
+                              logic [31:0] mask, logic error, output int tag);
+    ring_request_t request;
+    request = '0;
+    request.mode = MODE_FRAME;
+    request.outcome.kind = kind;
+    request.outcome.frame = command_frame(op, address, (op == OP_READ) ? 32'd0 : data);
+    request.outcome.data = (op == OP_READ) ? data : 32'd0;
+    request.outcome.mask = mask;
+    request.outcome.error = error;
+    request.sets_run = (op == OP_WRITE) && (address[7:2] == ADDR_CTRL[7:2]) && data[0]
+                       && (kind == KIND_EXECUTED || kind == KIND_POLL);
+    ring_submit_request(request, tag);
+  endtask
+
+  function automatic bit ring_idle();
+    return ring_queue.size() == 0 && !ring_current_valid && ring_double_pending == 0;
+  endfunction
+
+  task automatic ring_wait_loaded(int tag);
+    while (ring_loaded_tag < tag)
+      @(posedge ring_clk);
+  endtask
+
+  // A response is captured at the load after its own and shifted out over the 48 periods that
+  // follow. When nothing else is queued an ID read is sent to push it out.
+  task automatic ring_wait_response(int tag);
+    int flush_tag;
+    while (!ring_response_done.exists(tag)) begin
+      if (ring_idle() && ring_loaded_tag == tag && ring_in_core.tag == tag) begin
+        if (core_ready_known)
+          ring_command(OP_READ, ADDR_ID, id_known ? id_value : ID_MARK, KIND_EXECUTED,
+                       id_known ? 32'hFFFF_FFFF : 32'hFFFF_0000, 1'b0, flush_tag);
+        else
+          ring_command(OP_READ, ADDR_ID, ID_MARK, KIND_POLL, 32'hFFFF_0000, 1'b0, flush_tag);
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_drain();
+    int last;
+    last = ring_next_tag - 1;
+    if (last > 0)
+      ring_wait_response(last);
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data, logic error = 1'b0);
+    int tag;
+    ring_command(OP_WRITE, address, data, KIND_EXECUTED, 32'd0, error, tag);
+    note_write(address, data, error);
+  endtask
+
+  task automatic reg_check(logic [7:0] address, logic [31:0] data, logic [31:0] mask = 32'hFFFF_FFFF,
+                           logic error = 1'b0);
+    int tag;
+    ring_command(OP_READ, address, data, KIND_EXECUTED, mask, error, tag);
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    int tag;
+    ring_command(OP_READ, address, 32'd0, KIND_EXECUTED, 32'd0, 1'b0, tag);
+    ring_wait_response(tag);
+    data = ring_response[tag][31:0];
+  endtask
+
+  // REGISTER FIELDS
+  // Bits kept by the read-write registers and their reset values. A register outside this list
+  // is not read-write.
+  function automatic logic [31:0] register_mask(logic [7:0] address);
+    case ({address[7:2], 2'b00})
+      ADDR_CTRL:           return 32'h0000_0007;
+      ADDR_TAP_INDEX:      return 32'h0000_003F;
+      ADDR_CENTER_INDEX:   return 32'h0000_003F;
+      ADDR_CENTER_VALUE:   return 32'hFFFF_FFFF;
+      ADDR_CMA_MODULUS:    return 32'h000F_FFFF;
+      ADDR_DD_THRESHOLD:   return 32'h0FFF_FFFF;
+      ADDR_LOSS_THRESHOLD: return 32'h0FFF_FFFF;
+      ADDR_STEP_LIMITS:    return 32'h3FFF_FFFF;
+      ADDR_STEP_RULE:      return 32'h0000_0F0F;
+      ADDR_POWER_RULE:     return 32'h0FFF_FFFF;
+      default:             return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset(logic [7:0] address);
+    case ({address[7:2], 2'b00})
+      ADDR_CENTER_INDEX:   return 32'd5;
+      ADDR_CENTER_VALUE:   return 32'h0000_4000;
+      ADDR_CMA_MODULUS:    return 32'd1000;
+      ADDR_DD_THRESHOLD:   return 32'h0500_8000;
+      ADDR_LOSS_THRESHOLD: return 32'h0810_0000;
+      ADDR_STEP_LIMITS:    return 32'h1F4F_A040;
+      ADDR_STEP_RULE:      return 32'h0000_0B05;
+      ADDR_POWER_RULE:     return 32'h0410_0000;
+      default:             return 32'd0;
+    endcase
+  endfunction
+
+  // SHADOW REGISTERS
+  function automatic void shadow_reset();
+    for (int index = 0; index < 16; index++)
+      register_shadow[index] = register_reset(8'(index * 4));
+    ctrl_shadow = 32'd0;
+    tap_index_shadow = 32'd0;
+    tap_refused_shadow = 1'b0;
+    clear_low = 0;
+    clear_high = 0;
+    model_clear_slot = 0;
+    bench_cleared = 1'b0;
+    lock_loss_before_clear = 0;
+  endfunction
+
+  function automatic void note_write(logic [7:0] address, logic [31:0] data, logic error);
+    if (address < 8'h40 && register_mask(address) != 32'd0)
+      register_shadow[address[5:2]] = data & register_mask(address);
+    case ({address[7:2], 2'b00})
+      ADDR_CTRL:      ctrl_shadow = data & 32'h7;
+      ADDR_TAP_INDEX: tap_index_shadow = data & 32'h3F;
+      ADDR_STATUS:    if (data[8]) tap_refused_shadow = 1'b0;
+      ADDR_TAP_DATA:  if (error) tap_refused_shadow = 1'b1;
+      default: ;
+    endcase
+  endfunction
+
+  // CORE READY
+  task automatic wait_core_ready();
+    int   tag;
+    int   polls;
+    bit   ready;
+    ready = 1'b0;
+    polls = 0;
+    while (!ready) begin
+      ring_command(OP_READ, ADDR_STATUS, STATUS_READY, KIND_POLL, STATUS_READY, 1'b0, tag);
+      ring_wait_response(tag);
+      if (ring_response[tag][47] === 1'b1)
+        ready = 1'b1;
+      polls = polls + 1;
+      if (polls > 40) begin
+        fail("STATUS.READY never rose after the core reset");
+        finish_run();
+      end
+    end
+    ring_drain();
+    core_ready_known = 1'b1;
+  endtask
+
+  task automatic read_id();
+    logic [31:0] value;
+    reg_read(ADDR_ID, value);
+    id_value = value;
+    lane_count = value[7:0];
+    slot_length = value[15:8];
+    if (value[31:16] !== 16'h4A45)
+      fail($sformatf("ID reads %h, expected 4A45 in [31:16]", value));
+    if (lane_count < 3 || lane_count > 5 || slot_length != (64 + lane_count - 1) / lane_count + 4)
+      fail($sformatf("ID reads %h: lane count %0d and slot length %0d do not agree", value,
+                     lane_count, slot_length));
+    id_known = 1'b1;
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    stream_limit = 1;
+    #(3.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_ready_known = 1'b0;
+    run_loaded = 1'b0;
+    handshake_epoch = handshake_epoch + 1;
+    handshake_count = 0;
+    handshake_count_known = 1'b1;
+    shadow_reset();
+    repeat (4) @(posedge ring_clk);
+    release_ring_reset();
+    repeat (3) @(posedge ring_clk);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    wait_core_ready();
+    read_id();
+  endtask
+
+  // Released half a period minus 1 ns after a rising edge, so that the host's next tick
+  // already sees the ring out of reset and can start a frame in the first cycle.
+  task automatic release_ring_reset();
+    @(posedge ring_clk);
+    #(ring_period_ns / 2.0 - 1.0);
+    ring_rst_n = 1'b1;
+  endtask
+
+  function automatic void core_reset_assert();
+    rst_n = 1'b0;
+    core_ready_known = 1'b0;
+    run_loaded = 1'b0;
+    handshake_epoch = handshake_epoch + 1;
+    handshake_count = 0;
+    handshake_count_known = 1'b1;
+    shadow_reset();
+  endfunction
+
+  // BIT COUNT
+  // The bench clears the counters only while the stream is paused and every slot is done, so
+  // the slot count at the clear is exact.
+  task automatic bench_clear_counters(int parity);
+    int          tag;
+    logic [31:0] losses;
+    reg_read(ADDR_LOCK_LOSS_COUNT, losses);
+    lock_loss_before_clear = int'(losses);
+    ring_drain();
+    if (parity >= 0)
+      pad_parity(parity);
+    ring_command(OP_WRITE, ADDR_COMMAND, COMMAND_CLEAR_COUNTERS, KIND_EXECUTED, 32'd0, 1'b0, tag);
+    ring_wait_loaded(tag);
+    repeat (13) @(posedge ring_clk);
+    clear_low = rx_count;
+    clear_high = rx_count;
+    bench_cleared = 1'b1;
+  endtask
+
+  // Stops the source at the next bit boundary and waits until every slot has sent its decision.
+  int paused_limit;
+
+  task automatic pause_stream();
+    int target;
+    @(negedge clk);
+    paused_limit = stream_limit;
+    target = tx_count + (s_axis_tvalid ? 1 : 0);
+    target = target + (target % 2);
+    if (target < stream_limit)
+      stream_limit = target;
+    while (tx_count < stream_limit || rx_count < stream_limit / 2)
+      @(posedge clk);
+    repeat (4 * 26) @(posedge clk);
+  endtask
+
+  task automatic resume_stream();
+    stream_limit = paused_limit;
+  endtask
+
+  task automatic check_bit_count_paused();
+    logic [31:0] value;
+    pause_stream();
+    reg_read(ADDR_BIT_COUNT, value);
+    check_bit_count_window(value);
+    resume_stream();
+  endtask
+
+  function automatic void check_bit_count_window(logic [31:0] value);
+    if (int'(value) < rx_count - clear_high || int'(value) > rx_count - clear_low)
+      fail($sformatf("BIT_COUNT reads %0d, expected %0d to %0d slots since the clear", value,
+                     rx_count - clear_high, rx_count - clear_low));
+  endfunction
+
+  // EVENTS
+  task automatic run_event(logic [79:0] word);
+    logic [1:0]  op;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic        error;
+    int          tag;
+    op = word[47:46];
+    address = word[39:32];
+    data = word[31:0];
+    error = word[40];
+    if (op == OP_WRITE) begin
+      ring_command(OP_WRITE, address, data, KIND_EXECUTED, 32'd0, error, tag);
+      note_write(address, data, error);
+      if ({address[7:2], 2'b00} == ADDR_COMMAND && data[1]) begin
+        model_clear_slot = int'(word[79:48]);
+        clear_low = model_clear_slot;
+        clear_high = model_clear_slot;
+        bench_cleared = 1'b0;
+      end
+    end else if (op == OP_READ) begin
+      if ({address[7:2], 2'b00} == ADDR_BIT_COUNT && bench_cleared) begin
+        ring_command(OP_READ, address, data, KIND_EXECUTED, 32'd0, error, tag);
+        ring_wait_response(tag);
+        check_bit_count_window(ring_response[tag][31:0]);
+      end else if ({address[7:2], 2'b00} == ADDR_LOCK_LOSS_COUNT && bench_cleared) begin
+        ring_command(OP_READ, address, data - lock_loss_before_clear, KIND_EXECUTED,
+                     (int'(data) >= lock_loss_before_clear) ? 32'hFFFF_FFFF : 32'd0, error, tag);
+      end else begin
+        ring_command(OP_READ, address, data, KIND_EXECUTED, 32'hFFFF_FFFF, error, tag);
+      end
+    end else begin
+      fail($sformatf("event %h has no operation", word));
+    end
+  endtask
+
+  // PLAYER
+  // The player offers the stream up to the next bit that carries events, waits until every
+  // slot of the earlier bits has sent its decision, performs the events through the ring and
+  // goes on. Injections are run on the way while the stream flows.
+  int injection_rx [$];
+  int injection_kind [$];
+  int tag_unused;
+
+  localparam int INJECT_HALT    = 1;
+  localparam int INJECT_REFUSED = 2;
+
+  function automatic bit bits_done(int bit_index);
+    if (ctrl_shadow[0])
+      return rx_count >= bit_index && tx_count >= 2 * bit_index;
+    else
+      return tx_count >= 2 * bit_index;
+  endfunction
+
+  task automatic player_restart();
+    event_index = 0;
+  endtask
+
+  // Returns when rx_count reaches stop_rx, or at the end of the scenario when stop_rx is negative.
+  task automatic play(int stop_rx);
+    int next_bit;
+    forever begin
+      next_bit = (event_index < event_count) ? int'(events[event_index][79:48]) : bit_count;
+      stream_limit = 2 * next_bit;
+      while (!bits_done(next_bit)) begin
+        if (stop_rx >= 0 && rx_count >= stop_rx)
+          return;
+        if (injection_rx.size() > 0 && rx_count >= injection_rx[0])
+          run_injection();
+        else
+          @(posedge clk);
+      end
+      if (event_index >= event_count)
+        break;
+      while (event_index < event_count && int'(events[event_index][79:48]) == next_bit) begin
+        run_event(events[event_index]);
+        event_index = event_index + 1;
+      end
+      ring_drain();
+    end
+    if (stop_rx >= 0 && rx_count >= stop_rx)
+      return;
+    repeat (40 * 26) @(posedge clk);
+    if (rx_count != decision_count)
+      fail($sformatf("%0d decision beats received, expected %0d", rx_count, decision_count));
+  endtask
+
+  task automatic run_injection();
+    int kind;
+    kind = injection_kind.pop_front();
+    void'(injection_rx.pop_front());
+    case (kind)
+      INJECT_HALT:    inject_halt();
+      INJECT_REFUSED: inject_refused();
+      default: ;
+    endcase
+  endtask
+
+  function automatic void plan_injections(int count, int kind);
+    int position;
+    int slot;
+    for (int index = 0; index < count; index++) begin
+      position = (index + 1) * bit_count / (count + 1) + random_range(-5, 5);
+      slot = 0;
+      while (slot < injection_rx.size() && injection_rx[slot] <= position)
+        slot = slot + 1;
+      injection_rx.insert(slot, position);
+      injection_kind.insert(slot, kind);
+    end
+  endfunction
+
+  // Halts mid-stream, while slots and errors are in flight, and resumes. The vectors know no
+  // timing, so the decisions must not change.
+  task automatic inject_halt();
+    if (!ctrl_shadow[0])
+      return;
+    halts_done = halts_done + 1;
+    ring_command(OP_WRITE, ADDR_CTRL, ctrl_shadow & ~CTRL_RUN, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
+    ring_wait_loaded(tag_unused);
+    repeat (random_range(20, 800)) @(posedge clk);
+    ring_command(OP_WRITE, ADDR_CTRL, ctrl_shadow, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
+    ring_wait_loaded(tag_unused);
+  endtask
+
+  // A tap write while the taps adapt is refused and must leave the adaptation untouched.
+  task automatic inject_refused();
+    logic [31:0] tap;
+    bit          refused_before;
+    if (!ctrl_shadow[0] || ctrl_shadow[1])
+      return;
+    refusals_done = refusals_done + 1;
+    tap = random_range(0, 63);
+    refused_before = tap_refused_shadow;
+    ring_command(OP_WRITE, ADDR_TAP_INDEX, tap, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
+    ring_command(OP_WRITE, ADDR_TAP_DATA, random_next(), KIND_EXECUTED, 32'd0, 1'b1, tag_unused);
+    ring_command(OP_READ, ADDR_STATUS, STATUS_TAP_REFUSED, KIND_EXECUTED, STATUS_TAP_REFUSED, 1'b0, tag_unused);
+    if (!refused_before) begin
+      ring_command(OP_WRITE, ADDR_STATUS, STATUS_TAP_REFUSED, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
+      ring_command(OP_READ, ADDR_STATUS, 32'd0, KIND_EXECUTED, STATUS_TAP_REFUSED, 1'b0, tag_unused);
+    end
+    ring_command(OP_WRITE, ADDR_TAP_INDEX, tap_index_shadow, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
+    ring_wait_loaded(tag_unused);
+  endtask
+
+  // END OF RUN
+  task automatic check_coverage();
+    $display("run %s: %0d halts, %0d refused tap writes, %0d idle slots, sink full %0d cycles, decisions stalled %0d cycles",
+             test_name, halts_done, refusals_done, idle_slots, sink_full_cycles, source_stall_cycles);
+    if (injection_rx.size() != 0 || halts_done != halt_count || refusals_done != refused_count)
+      fail($sformatf("%0d of %0d halts and %0d of %0d refused writes done", halts_done, halt_count,
+                     refusals_done, refused_count));
+    if (pace == PACE_SLOW && idle_slots < bit_count / 10)
+      fail($sformatf("only %0d idle slots at the slow pace", idle_slots));
+    if (backpressure && (sink_full_cycles < 100 || source_stall_cycles < 100))
+      fail("back-pressure never filled the sink");
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] value;
+    ring_drain();
+    for (int index = 0; index < 16; index++) begin
+      if (register_mask(8'(index * 4)) != 32'd0)
+        reg_check(8'(index * 4), register_shadow[index]);
+    end
+    reg_check(ADDR_STATUS, (tap_refused_shadow ? STATUS_TAP_REFUSED : 32'd0) | STATUS_READY,
+              STATUS_TAP_REFUSED | STATUS_ACTIVE | STATUS_READY);
+    reg_read(ADDR_BIT_COUNT, value);
+    check_bit_count_window(value);
+    ring_drain();
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + protocol_violations[0] + protocol_violations[1];
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches (%0d of them decisions), %0d protocol violations", errors,
+               decision_errors, protocol_violations[0] + protocol_violations[1]);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(1.0);
+    forever begin
+      #(10000.0);
+      if ($realtime - last_progress > 300000.0) begin
+        fail("watchdog: no beat and no ring response for 300 us");
+        finish_run();
+      end
+    end
+  end
+
+  // THROUGHPUT
+  // Measured over the longest stretch without events, from its 32nd decision on, so that the
+  // pipeline has filled after the wait for idle.
+  task automatic report_throughput();
+    int first;
+    int last;
+    int best_first;
+    int best_last;
+    int start;
+    real cycles_per_bit;
+    best_first = 0;
+    best_last = -1;
+    start = 0;
+    for (int index = 0; index <= event_count; index++) begin
+      last = (index < event_count) ? int'(events[index][79:48]) : bit_count;
+      if (last - start > best_last - best_first) begin
+        best_first = start;
+        best_last = last;
+      end
+      start = last;
+    end
+    first = best_first + 32;
+    last = best_last - 1;
+    if (last - first < 100) begin
+      fail($sformatf("no stretch of 132 bits without events to measure throughput (%0d to %0d)",
+                     best_first, best_last));
+      return;
+    end
+    cycles_per_bit = real'(beat_cycle[last] - beat_cycle[first]) / real'(last - first);
+    $display("FIGURE cycles_per_bit %0.3f", cycles_per_bit);
+    $display("FIGURE steady_start_ns %0.1f", beat_time[first]);
+    $display("FIGURE steady_end_ns %0.1f", beat_time[last]);
+    if (cycles_per_bit > real'(slot_length) + 0.001)
+      fail($sformatf("%0.3f cycles per bit at full rate, the slot is %0d cycles", cycles_per_bit,
+                     slot_length));
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    decision_errors = 0;
+    halts_done = 0;
+    refusals_done = 0;
+    sink_full_cycles = 0;
+    source_stall_cycles = 0;
+    idle_slots = 0;
+    last_bit_cycle = 0;
+    cycle = 0;
+    last_progress = 0.0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    m_axis_tready = 1'b1;
+    stream_limit = 0;
+    stall_cycles = 0;
+    ring_queue.delete();
+    ring_current_valid = 1'b0;
+    ring_double_pending = 0;
+    ring_in_core = '0;
+    ring_collecting = '0;
+    ring_collect_count = 48;
+    ring_first_load = 1'b1;
+    ring_next_tag = 1;
+    ring_loaded_tag = 0;
+    core_ready_known = 1'b0;
+    handshake_epoch = 0;
+    handshake_count = 0;
+    handshake_count_known = 1'b1;
+    id_known = 1'b0;
+    id_value = 32'd0;
+    lane_count = 8'd0;
+    slot_length = 8'd0;
+    event_index = 0;
+    shadow_reset();
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 12.66;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_period_ns = 80.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+
+    pace = PACE_FULL;
+    backpressure = 1'b0;
+    halt_count = 0;
+    refused_count = 0;
+    measure = 1'b0;
+    sweep = 1'b0;
+    scenario = test_name;
+    case (test_name)
+      "workload":     measure = 1'b1;
+      "acquisition":  ;
+      "freeze":       begin pace = PACE_SLOW; halt_count = 6; end
+      "restart":      begin pace = PACE_RANDOM; backpressure = 1'b1; halt_count = 6; end
+      "backpressure": begin scenario = "acquisition"; pace = PACE_RANDOM; backpressure = 1'b1; end
+      "slow":         begin scenario = "acquisition"; pace = PACE_SLOW; halt_count = 8; refused_count = 4; end
+      "refused":      begin sweep = 1'b1; refused_count = 8; halt_count = 3; end
+      "core_reset":   scenario = "short";
+      "ring_reset":   begin scenario = "short"; pace = PACE_SLOW; end
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+    $display("run %s: scenario %s, period %0.3f ns, ring period %0.1f ns, seed %0d", test_name,
+             scenario, period_ns, ring_period_ns, seed);
+
+    load_scenario(scenario);
+    start_clocks();
+    power_on();
+
+    if (test_name == "core_reset")
+      run_core_reset_test();
+    else if (test_name == "ring_reset")
+      run_ring_reset_test();
+    else begin
+      if (sweep) begin
+        register_sweep();
+        core_reset_between();
+      end
+      plan_injections(halt_count, INJECT_HALT);
+      plan_injections(refused_count, INJECT_REFUSED);
+      play(-1);
+      if (measure)
+        report_throughput();
+      final_checks();
+      check_coverage();
+    end
+    finish_run();
+  end
+
+  // HANDSHAKE PARITY
+  // Counts the commands executed since both handshake ends were last reset, including the one
+  // about to be sent, and pads with an ID read to reach the wanted parity.
+  task automatic pad_parity(int parity);
+    if (!handshake_count_known)
+      fail("handshake parity unknown after a no-operation command");
+    if ((handshake_count + 1) % 2 != parity)
+      reg_check(ADDR_ID, id_value);
+  endtask
+
+  // RING SPECIALS
+  task automatic ring_double_load(logic [1:0] op, logic [7:0] address, logic [31:0] data);
+    ring_request_t request;
+    int            tag;
+    request = '0;
+    request.mode = MODE_DOUBLE;
+    request.outcome.kind = KIND_EXECUTED;
+    request.outcome.frame = command_frame(op, address, (op == OP_READ) ? 32'd0 : data);
+    request.outcome.data = (op == OP_READ) ? data : 32'd0;
+    request.outcome.mask = 32'hFFFF_FFFF;
+    ring_submit_request(request, tag);
+    if (op == OP_WRITE)
+      note_write(address, data, 1'b0);
+  endtask
+
+  task automatic ring_raw(logic [127:0] bits, int length, output int tag);
+    ring_request_t request;
+    request = '0;
+    request.mode = MODE_RAW;
+    request.raw_bits = bits;
+    request.raw_length = 8'(length);
+    request.outcome.kind = KIND_ANY;
+    ring_submit_request(request, tag);
+  endtask
+
+  // A frame shifted in without a load leaves the block 48 edges later.
+  task automatic ring_passthrough_check(logic [47:0] pattern);
+    int tag;
+    ring_raw({pattern, 80'd0}, 96, tag);
+    ring_wait_loaded(tag);
+    for (int index = 0; index < 48; index++) begin
+      if (raw_samples[index + 47] !== pattern[47 - index]) begin
+        fail($sformatf("ring pass-through: bit %0d of %h came out as %b", 47 - index, pattern,
+                       raw_samples[index + 47]));
+        break;
+      end
+    end
+  endtask
+
+  // REGISTER SWEEP
+  logic [7:0]  rw_addresses [0:8];
+  logic [31:0] reset_values [0:8];
+
+  task automatic register_sweep();
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [7:0]  unknown [0:8];
+    int          tag;
+
+    rw_addresses = '{ADDR_TAP_INDEX, ADDR_CENTER_INDEX, ADDR_CENTER_VALUE, ADDR_CMA_MODULUS,
+                     ADDR_DD_THRESHOLD, ADDR_LOSS_THRESHOLD, ADDR_STEP_LIMITS, ADDR_STEP_RULE,
+                     ADDR_POWER_RULE};
+    unknown = '{8'h38, 8'h3C, 8'h54, 8'h58, 8'h7C, 8'h80, 8'h90, 8'hC0, 8'hFC};
+
+    // reset values
+    reg_check(ADDR_CTRL, 32'd0);
+    reg_check(ADDR_COMMAND, 32'd0);
+    reg_check(ADDR_STATUS, STATUS_READY);
+    reg_check(ADDR_BIT_COUNT, 32'd0);
+    reg_check(ADDR_ERROR_POWER, 32'd0);
+    reg_check(ADDR_POWER_ESTIMATE, 32'd0);
+    reg_check(ADDR_LOCK_LOSS_COUNT, 32'd0);
+    reg_check(ADDR_STEP_VALUE, 32'd0);
+    for (int index = 0; index < 9; index++) begin
+      reg_read(rw_addresses[index], value);
+      reset_values[index] = value;
+      if (value !== register_reset(rw_addresses[index]))
+        fail($sformatf("register %h resets to %h, expected %h", rw_addresses[index], value,
+                       register_reset(rw_addresses[index])));
+    end
+
+    // address bits [1:0] are ignored
+    reg_check(ADDR_ID | 8'h3, id_value);
+    reg_write(ADDR_TAP_INDEX | 8'h2, 32'h17);
+    reg_check(ADDR_TAP_INDEX | 8'h1, 32'h17);
+
+    // read-write registers
+    for (int index = 0; index < 9; index++) begin
+      reg_write(rw_addresses[index], 32'hFFFF_FFFF);
+      reg_read(rw_addresses[index], mask);
+      if (mask !== register_mask(rw_addresses[index]))
+        fail($sformatf("register %h reads %h after writing ones, expected %h", rw_addresses[index],
+                       mask, register_mask(rw_addresses[index])));
+      reg_write(rw_addresses[index], 32'h5A3C_96E1);
+      reg_check(rw_addresses[index], 32'h5A3C_96E1 & mask);
+      reg_write(rw_addresses[index], 32'hA5C3_691E);
+      reg_check(rw_addresses[index], 32'hA5C3_691E & mask);
+      reg_write(rw_addresses[index], 32'd0);
+      reg_check(rw_addresses[index], 32'd0);
+      reg_write(rw_addresses[index], reset_values[index]);
+    end
+
+    // read-only registers refuse writes
+    reg_write(ADDR_BIT_COUNT, 32'hFFFF_FFFF, 1'b1);
+    reg_write(ADDR_ERROR_POWER, 32'hFFFF_FFFF, 1'b1);
+    reg_write(ADDR_POWER_ESTIMATE, 32'hFFFF_FFFF, 1'b1);
+    reg_write(ADDR_STEP_VALUE, 32'hFFFF_FFFF, 1'b1);
+    reg_write(ADDR_LOCK_LOSS_COUNT, 32'hFFFF_FFFF, 1'b1);
+    reg_write(ADDR_ID, 32'hFFFF_FFFF, 1'b1);
+    reg_check(ADDR_BIT_COUNT, 32'd0);
+    reg_check(ADDR_ERROR_POWER, 32'd0);
+    reg_check(ADDR_POWER_ESTIMATE, 32'd0);
+    reg_check(ADDR_STEP_VALUE, 32'd0);
+    reg_check(ADDR_LOCK_LOSS_COUNT, 32'd0);
+    reg_check(ADDR_ID, id_value);
+
+    // unknown addresses
+    for (int index = 0; index < 9; index++) begin
+      reg_check(unknown[index], 32'd0, 32'd0, 1'b1);
+      reg_write(unknown[index], 32'hFFFF_FFFF, 1'b1);
+    end
+    reg_check(ADDR_CTRL, 32'd0);
+    reg_check(ADDR_COMMAND, 32'd0);
+    reg_check(ADDR_STATUS, STATUS_READY);
+    for (int index = 0; index < 9; index++)
+      reg_check(rw_addresses[index], reset_values[index]);
+
+    // no-operation frames, with address and data that must be ignored
+    ring_command(OP_NOP, ADDR_CTRL, 32'hFFFF_FFFF, KIND_NOP, 32'd0, 1'b0, tag);
+    ring_command(2'b11, ADDR_CTRL, 32'h0000_0007, KIND_NOP, 32'd0, 1'b0, tag);
+    reg_check(ADDR_CTRL, 32'd0);
+
+    // A load right after a load finds the first command still in the core. The dropped frame is
+    // the response to the write before it, which reads as a write of zero to CENTER_VALUE.
+    ring_drain();
+    reg_write(ADDR_CENTER_VALUE, 32'h1357_9BDF);
+    ring_double_load(OP_WRITE, ADDR_TAP_INDEX, 32'h21);
+    reg_check(ADDR_CENTER_VALUE, 32'h1357_9BDF);
+    reg_check(ADDR_TAP_INDEX, 32'h21);
+
+    ring_passthrough_check(48'hC5A3_96E1_0F4B);
+
+    // start values programmed before RUN is first set
+    reg_write(ADDR_CENTER_INDEX, 32'd37);
+    reg_write(ADDR_CENTER_VALUE, 32'h0123_F456);
+    reg_write(ADDR_CTRL, CTRL_RUN);
+    reg_write(ADDR_CTRL, 32'd0);
+    check_taps(32'd37, 32'h0123_F456, -1, 32'd0);
+
+    // tap writes land while halted
+    write_tap(63, 32'h7FFF_8001);
+    write_tap(0, 32'h0001_0002);
+    check_tap(63, 32'h7FFF_8001);
+    check_tap(0, 32'h0001_0002);
+
+    // refused while the taps adapt
+    reg_write(ADDR_CTRL, CTRL_RUN);
+    reg_write(ADDR_TAP_INDEX, 32'd5);
+    reg_write(ADDR_TAP_DATA, 32'h4444_4444, 1'b1);
+    reg_check(ADDR_STATUS, STATUS_READY | STATUS_TAP_REFUSED);
+    check_tap(5, 32'd0);
+
+    // STATUS: writes of zero clear nothing, TAP_REFUSED clears on a one
+    reg_write(ADDR_STATUS, 32'hFFFF_FCFC);
+    reg_check(ADDR_STATUS, STATUS_READY | STATUS_TAP_REFUSED);
+    reg_write(ADDR_STATUS, STATUS_TAP_REFUSED);
+    reg_check(ADDR_STATUS, STATUS_READY);
+
+    // tap writes land while frozen
+    reg_write(ADDR_CTRL, CTRL_RUN | CTRL_FREEZE);
+    write_tap(5, 32'h5555_AAAA);
+    check_tap(5, 32'h5555_AAAA);
+    reg_check(ADDR_STATUS, STATUS_READY);
+
+    // RESTART while halted writes the start values and the block stays halted
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_write(ADDR_COMMAND, COMMAND_RESTART);
+    reg_check(ADDR_CTRL, 32'd0);
+    check_taps(32'd37, 32'h0123_F456, 5, 32'd0);
+    check_tap(63, 32'd0);
+
+    // CTRL keeps only its three bits
+    reg_write(ADDR_CTRL, 32'hFFFF_FFF8);
+    reg_check(ADDR_CTRL, 32'd0);
+    reg_write(ADDR_CTRL, 32'h4);
+    reg_check(ADDR_CTRL, 32'h4);
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_write(ADDR_TAP_INDEX, 32'd0);
+    reg_write(ADDR_CENTER_INDEX, reset_values[1]);
+    reg_write(ADDR_CENTER_VALUE, reset_values[2]);
+    ring_drain();
+  endtask
+
+  task automatic write_tap(int tap, logic [31:0] value);
+    reg_write(ADDR_TAP_INDEX, 32'(tap));
+    reg_write(ADDR_TAP_DATA, value);
+  endtask
+
+  task automatic check_tap(int tap, logic [31:0] value);
+    reg_write(ADDR_TAP_INDEX, 32'(tap));
+    reg_check(ADDR_TAP_DATA, value);
+  endtask
+
+  // The center tap holds its start value and its neighbors, first and last tap are zero.
+  task automatic check_taps(logic [31:0] center, logic [31:0] value, int extra, logic [31:0] extra_value);
+    int taps [0:4];
+    taps = '{0, int'(center) - 1, int'(center), int'(center) + 1, 63};
+    for (int index = 0; index < 5; index++) begin
+      if (taps[index] >= 0 && taps[index] < 64)
+        check_tap(taps[index], (taps[index] == int'(center)) ? value : 32'd0);
+    end
+    if (extra >= 0)
+      check_tap(extra, extra_value);
+  endtask
+
+  // CORE RESET BETWEEN SWEEP AND SCENARIO
+  task automatic core_reset_between();
+    ring_drain();
+    @(posedge clk);
+    #(period_ns * 0.61);
+    core_reset_assert();
+    repeat (5) @(posedge clk);
+    stream_limit = 1;
+    #(period_ns * 0.29);
+    rst_n = 1'b1;
+    wait_core_ready();
+    reg_check(ADDR_CTRL, 32'd0);
+    reg_check(ADDR_STATUS, STATUS_READY);
+    for (int index = 0; index < 9; index++)
+      reg_check(rw_addresses[index], reset_values[index]);
+    ring_drain();
+  endtask
+
+  // CORE RESET IN MID-TRAFFIC
+  // The write before the reset must not be replayed after it, the write in flight and the loads
+  // while rst_n is held and in the first ring cycle after it rises must never run.
+  task automatic core_reset_mid_transfer(int parity);
+    int tag_flight;
+    int tag_held;
+    int tag_first;
+
+    ring_drain();
+    pad_parity(parity);
+    reg_write(ADDR_TAP_INDEX, 32'h15);
+    ring_command(OP_WRITE, ADDR_TAP_INDEX, 32'h2A, KIND_NO_RESPONSE, 32'd0, 1'b0, tag_flight);
+    ring_wait_loaded(tag_flight);
+    #(3.0);
+    if (tx_count >= beat_count || rx_count == 0 || rx_count >= tx_count / 2)
+      fail($sformatf("core reset not in mid-traffic: %0d beats in, %0d decisions out", tx_count, rx_count));
+    $display("core reset at cycle %0d: %0d commands executed since the handshake reset, %0d beats in, %0d decisions out",
+             cycle, handshake_count, tx_count, rx_count);
+    core_reset_assert();
+
+    // the ring keeps shifting and refuses commands while the core is held
+    ring_passthrough_check(48'h3C69_A5F0_0F96);
+    ring_command(OP_WRITE, ADDR_CTRL, CTRL_RUN, KIND_NO_RESPONSE, 32'd0, 1'b0, tag_held);
+    ring_wait_loaded(tag_held);
+
+    // release just after the last shift of a frame, so that its load is the first ring edge
+    ring_command(OP_WRITE, ADDR_CTRL, CTRL_RUN, KIND_NO_RESPONSE, 32'd0, 1'b0, tag_first);
+    while (!(ring_current_valid && ring_current.outcome.tag == tag_first && ring_position == 48))
+      @(posedge ring_clk);
+    #(5.0);
+    stream_limit = 1;
+    rst_n = 1'b1;
+    wait_core_ready();
+    reg_check(ADDR_TAP_INDEX, 32'd0);
+    reg_check(ADDR_CTRL, 32'd0);
+    reg_check(ADDR_BIT_COUNT, 32'd0);
+    reg_check(ADDR_STATUS, STATUS_READY);
+    ring_drain();
+  endtask
+
+  task automatic run_core_reset_test();
+    play(bit_count / 5);
+    core_reset_mid_transfer(1);
+    player_restart();
+    backpressure = 1'b1;
+    play(bit_count / 3);
+    core_reset_mid_transfer(0);
+    backpressure = 1'b0;
+    player_restart();
+    play(-1);
+    final_checks();
+  endtask
+
+  // RING RESET IN MID-TRAFFIC
+  // The last command before the reset clears the counters, so a replay after the reset would
+  // show in BIT_COUNT. The reset lands in the middle of the next frame's shift.
+  task automatic ring_reset_mid_shift(int parity, bit first_cycle_frame);
+    int tag_cut;
+    int tag_first;
+    int tag_raw;
+    logic [31:0] index_before;
+
+    pause_stream();
+    bench_clear_counters(parity);
+    resume_stream();
+    repeat (30) @(posedge ring_clk);
+    ring_command(OP_WRITE, ADDR_TAP_INDEX, 32'h3C, KIND_ANY, 32'd0, 1'b0, tag_cut);
+    while (!(ring_current_valid && ring_current.outcome.tag == tag_cut && ring_position >= 20))
+      @(posedge ring_clk);
+    #(17.3);
+    if (tx_count >= beat_count || rx_count >= tx_count / 2)
+      fail($sformatf("ring reset not in mid-traffic: %0d beats in, %0d decisions out", tx_count, rx_count));
+    $display("ring reset at cycle %0d: %0d commands executed since the handshake reset", cycle,
+             handshake_count);
+    ring_reset_assert();
+    repeat (3) @(posedge ring_clk);
+    index_before = tap_index_shadow;
+    if (first_cycle_frame) begin
+      // The first two edges after release shift nothing, so the op bits are lost and the
+      // frame arrives as a no-operation.
+      ring_command(OP_WRITE, ADDR_TAP_INDEX, 32'h2B, KIND_NOP, 32'd0, 1'b0, tag_first);
+      release_ring_reset();
+      ring_wait_response(tag_first);
+      reg_check(ADDR_TAP_INDEX, index_before);
+    end else begin
+      // ones from the release on reach ring_dout after exactly two idle edges and 48 shifts
+      ring_raw({128{1'b1}}, 60, tag_raw);
+      release_ring_reset();
+      ring_wait_loaded(tag_raw);
+      for (int index = 0; index < 59; index++) begin
+        if (raw_samples[index] !== (index >= 49)) begin
+          fail($sformatf("after the ring reset the first one came out at edge %0d, expected 50",
+                         index + 1));
+          break;
+        end
+      end
+      reg_check(ADDR_TAP_INDEX, index_before);
+    end
+    ring_drain();
+    check_bit_count_paused();
+  endtask
+
+  // A write loaded within 12 ring periods before the reset runs at most once.
+  task automatic ring_reset_in_flight();
+    int          tag;
+    logic [31:0] index_before;
+    logic [31:0] value;
+    logic [31:0] again;
+    ring_drain();
+    index_before = tap_index_shadow;
+    ring_command(OP_WRITE, ADDR_TAP_INDEX, (index_before + 32'd17) & 32'h3F, KIND_ANY, 32'd0, 1'b0, tag);
+    ring_wait_loaded(tag);
+    repeat (random_range(0, 10)) @(posedge ring_clk);
+    #(23.7);
+    ring_reset_assert();
+    repeat (2) @(posedge ring_clk);
+    release_ring_reset();
+    repeat (4) @(posedge ring_clk);
+    reg_read(ADDR_TAP_INDEX, value);
+    if (value !== index_before && value !== ((index_before + 32'd17) & 32'h3F))
+      fail($sformatf("TAP_INDEX reads %h after a ring reset, expected %h or %h", value, index_before,
+                     (index_before + 32'd17) & 32'h3F));
+    repeat (30) @(posedge ring_clk);
+    reg_read(ADDR_TAP_INDEX, again);
+    if (again !== value)
+      fail($sformatf("TAP_INDEX changed from %h to %h after the ring reset", value, again));
+    reg_write(ADDR_TAP_INDEX, index_before);
+    ring_drain();
+  endtask
+
+  function automatic void ring_reset_assert();
+    ring_rst_n = 1'b0;
+    handshake_epoch = handshake_epoch + 1;
+    handshake_count = 0;
+    handshake_count_known = 1'b1;
+  endfunction
+
+  task automatic run_ring_reset_test();
+    play(bit_count / 10);
+    ring_reset_mid_shift(1, 1'b0);
+    play(bit_count * 4 / 10);
+    ring_reset_mid_shift(0, 1'b1);
+    play(bit_count * 7 / 10);
+    ring_reset_in_flight();
+    play(-1);
+    final_checks();
+  endtask
+
+endmodule
