@@ -296,7 +296,7 @@ Registers are 32 bits wide. Bits not listed read as zero and are ignored on writ
    * - 0x28
      - ``LOSS_THRESHOLD``
      - RW
-     - 0x0810_0000
+     - 0x0818_0000
      - [23:0] error power above which lock is lost and acquisition restarts in constant-modulus mode, [27:24] averaging shift of the error power while locked
    * - 0x2C
      - ``STEP_LIMITS``
@@ -306,7 +306,7 @@ Registers are 32 bits wide. Bits not listed read as zero and are ignored on writ
    * - 0x30
      - ``STEP_RULE``
      - RW
-     - 0x0000_0B05
+     - 0x0000_0B06
      - [3:0] forgetting shift a and [11:8] error shift b of the variable step, which becomes mu - (mu >> a) + (E >> b) with E the squared magnitude of the error
    * - 0x34
      - ``POWER_RULE``

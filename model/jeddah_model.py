@@ -47,9 +47,9 @@ RESET_VALUE = {
     CENTER_VALUE: 0x0000_4000,
     CMA_MODULUS: 1000,
     DD_THRESHOLD: (5 << 24) | 0x00_8000,
-    LOSS_THRESHOLD: (8 << 24) | 0x10_0000,
+    LOSS_THRESHOLD: (8 << 24) | 0x18_0000,
     STEP_LIMITS: (500 << 20) | (1000 << 10) | 64,
-    STEP_RULE: (11 << 8) | 5,
+    STEP_RULE: (11 << 8) | 6,
     POWER_RULE: (4 << 24) | 0x10_0000,
 }
 READ_ONLY = {STATUS, BIT_COUNT, ERROR_POWER, POWER_ESTIMATE, STEP_VALUE, LOCK_LOSS_COUNT, ID}
@@ -68,7 +68,7 @@ REF_NOW = 778  # reference, rho0 of bit k, per component
 REF_PREVIOUS = 655  # reference, rho0 of bit k - 1
 REF_PULSE1 = 606  # reference, rho1 of bit k
 ERROR_POWER_MAX = 0xFF_FFFF
-LOCK_LOSS_MAX = 0xFFFF
+LOCK_LOSS_MAX = 0xFFFF_FFFF
 
 
 def sat(value, bits):
@@ -186,7 +186,8 @@ SlotTrace = namedtuple("SlotTrace", "slot y raw error dd_mode error_power step p
 
 
 class JeddahModel:
-    def __init__(self, check_pairing=True):
+    def __init__(self, lanes=4, check_pairing=True):
+        self.lanes = lanes
         self.check_pairing = check_pairing
         self.reset()
 
@@ -297,6 +298,9 @@ class JeddahModel:
             return self.step, False
         if address == LOCK_LOSS_COUNT:
             return self.lock_loss_count, False
+        if address == ID:
+            slot_cycles = -(-TAPS // self.lanes) + 4
+            return (0x4A45 << 16) | (slot_cycles << 8) | self.lanes, False
         return 0, True
 
     # SLOT

@@ -122,10 +122,16 @@ def write_tap(scenario, index, value):
     return scenario.write(jm.TAP_DATA, value)
 
 
+def read_all_taps(scenario):
+    for index in range(64):
+        read_tap(scenario, index)
+
+
 def workload():
     scenario = Scenario("workload", 3000, CHANNEL_WORKLOAD, 11)
     scenario.at(0, lambda s: start(s))
     scenario.at(3000, read_status)
+    scenario.at(3000, read_all_taps)
     return scenario
 
 
@@ -137,6 +143,7 @@ def acquisition():
     scenario.at(3000, read_status)
     scenario.at(3000, lambda s: s.write(jm.STATUS, 1 << 9))
     scenario.at(3000, lambda s: s.read(jm.STATUS))
+    scenario.at(3000, read_all_taps)
     return scenario
 
 
@@ -175,6 +182,7 @@ def restart():
     scenario.at(0, lambda s: start(s, settings=settings))
     for address, _ in settings:
         scenario.at(0, lambda s, a=address: s.read(a))
+    scenario.at(0, read_all_taps)
 
     def restart_now(s):
         read_status(s)
@@ -198,7 +206,7 @@ def restart():
 
 
 def refused():
-    scenario = Scenario("refused", 900, CHANNEL_MILD, 4)
+    scenario = Scenario("refused", 1500, CHANNEL_MILD, 4)
     scenario.at(0, lambda s: start(s))
 
     def refuse(s):
@@ -211,8 +219,22 @@ def refused():
         assert write_tap(s, 63, 0x1234_5678)
         read_tap(s, 63)
 
+    # Clearing DD_ENABLE while locked returns to acquisition without a loss. The larger modulus then
+    # raises the output level until the reliability saturates.
+    def acquisition_only(s):
+        s.write(jm.CTRL, RUN)
+        s.write(jm.CMA_MODULUS, 12000)
+        s.read(jm.STATUS)
+
+    def nominal_level(s):
+        read_status(s)
+        s.write(jm.CMA_MODULUS, 1000)
+
     scenario.at(500, refuse)
-    scenario.at(900, read_status)
+    scenario.at(600, acquisition_only)
+    scenario.at(750, nominal_level)
+    scenario.at(800, lambda s: s.write(jm.CTRL, RUN | DD_ENABLE))
+    scenario.at(1500, read_status)
     return scenario
 
 

@@ -76,19 +76,13 @@ module eq_detector (
   eq_clock_gate u_gate_survivor (.clk(clk), .enable(acs_valid), .test_mode(test_mode), .gated_clk(clk_survivor));
   eq_clock_gate u_gate_decision (.clk(clk), .enable(survivor_valid), .test_mode(test_mode), .gated_clk(clk_decision));
 
-  // MATCHED FILTER PRODUCTS
+  // MATCHED FILTER WINDOW
   logic signed [15:0] y_previous_i;
   logic signed [15:0] y_previous_q;
   logic signed [15:0] y_now_i;
   logic signed [15:0] y_now_q;
-  logic signed [20:0] pulse0_head_i;     // taps on y(m-1) and y(m)
-  logic signed [20:0] pulse0_head_q;
-  logic signed [20:0] pulse0_tail_i;     // tap on y(m+1)
-  logic signed [20:0] pulse0_tail_q;
-  logic signed [20:0] pulse1_head_i;
-  logic signed [20:0] pulse1_head_q;
-  logic signed [20:0] pulse1_tail_i;
-  logic signed [20:0] pulse1_tail_q;
+  logic signed [15:0] y_next_i;
+  logic signed [15:0] y_next_q;
 
   always_ff @(posedge clk_mf1 or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,36 +90,30 @@ module eq_detector (
       y_previous_q <= '0;
       y_now_i <= '0;
       y_now_q <= '0;
+      y_next_i <= '0;
+      y_next_q <= '0;
     end else begin
       y_previous_i <= y_now_i;
       y_previous_q <= y_now_q;
-      y_now_i <= y_i;
-      y_now_q <= y_q;
+      y_now_i <= y_next_i;
+      y_now_q <= y_next_q;
+      y_next_i <= y_i;
+      y_next_q <= y_q;
     end
   end
 
-  always_ff @(posedge clk_mf1) begin
-    pulse0_head_i <= 21'(PULSE0_PREVIOUS * y_previous_i) + 21'(PULSE0_NOW * y_now_i);
-    pulse0_head_q <= 21'(PULSE0_PREVIOUS * y_previous_q) + 21'(PULSE0_NOW * y_now_q);
-    pulse0_tail_i <= 21'(PULSE0_NEXT * signed'(y_i));
-    pulse0_tail_q <= 21'(PULSE0_NEXT * signed'(y_q));
-    pulse1_head_i <= 21'(PULSE1_PREVIOUS * y_previous_i) + 21'(PULSE1_NOW * y_now_i);
-    pulse1_head_q <= 21'(PULSE1_PREVIOUS * y_previous_q) + 21'(PULSE1_NOW * y_now_q);
-    pulse1_tail_i <= 21'(PULSE1_NEXT * signed'(y_i));
-    pulse1_tail_q <= 21'(PULSE1_NEXT * signed'(y_q));
-  end
-
   // MATCHED FILTER SUMS
+  // The products are constant shifts and adds, so both filters fit in the second cycle.
   logic signed [20:0] match0_i;
   logic signed [20:0] match0_q;
   logic signed [20:0] match1_i;
   logic signed [20:0] match1_q;
 
   always_ff @(posedge clk_mf2) begin
-    match0_i <= pulse0_head_i + pulse0_tail_i;
-    match0_q <= pulse0_head_q + pulse0_tail_q;
-    match1_i <= pulse1_head_i + pulse1_tail_i;
-    match1_q <= pulse1_head_q + pulse1_tail_q;
+    match0_i <= 21'(PULSE0_PREVIOUS * y_previous_i) + 21'(PULSE0_NOW * y_now_i) + 21'(PULSE0_NEXT * y_next_i);
+    match0_q <= 21'(PULSE0_PREVIOUS * y_previous_q) + 21'(PULSE0_NOW * y_now_q) + 21'(PULSE0_NEXT * y_next_q);
+    match1_i <= 21'(PULSE1_PREVIOUS * y_previous_i) + 21'(PULSE1_NOW * y_now_i) + 21'(PULSE1_NEXT * y_next_i);
+    match1_q <= 21'(PULSE1_PREVIOUS * y_previous_q) + 21'(PULSE1_NOW * y_now_q) + 21'(PULSE1_NEXT * y_next_q);
   end
 
   // BRANCH METRICS
@@ -158,6 +146,21 @@ module eq_detector (
   end
 
   // ADD COMPARE SELECT
+  metric_t metric_next [4];
+  logic    moved_next [4];
+
+  always_comb begin
+    for (int state = 0; state < 4; state++) begin
+      metric_t stay_total;
+      metric_t move_total;
+      metric_t margin;
+      stay_total = metric[state] + METRIC_BITS'(common[state]);
+      move_total = mover_metric[state] + METRIC_BITS'(extra[state]) + METRIC_BITS'(common[state]);
+      margin = mover_metric[state] + METRIC_BITS'(extra[state]) - metric[state];
+      moved_next[state] = !margin[METRIC_BITS-1] && (margin != '0);
+      metric_next[state] = moved_next[state] ? move_total : stay_total;
+    end
+  end
 
   always_ff @(posedge clk_acs or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,14 +171,8 @@ module eq_detector (
       acs_even <= 1'b0;
     end else begin
       for (int state = 0; state < 4; state++) begin
-        metric_t    stay_total;
-        metric_t    move_total;
-        metric_t    margin;
-        stay_total = metric[state] + METRIC_BITS'(common[state]);
-        move_total = mover_metric[state] + METRIC_BITS'(extra[state]) + METRIC_BITS'(common[state]);
-        margin = mover_metric[state] + METRIC_BITS'(extra[state]) - metric[state];
-        moved[state] <= !margin[METRIC_BITS-1] && (margin != '0);
-        metric[state] <= (!margin[METRIC_BITS-1] && (margin != '0)) ? move_total : stay_total;
+        metric[state] <= metric_next[state];
+        moved[state] <= moved_next[state];
       end
       acs_even <= bm_even;
     end

@@ -147,6 +147,16 @@ module eq_error (
   end
 
   // REFERENCE AND DD ERROR
+  function automatic logic signed [12:0] reference_term(input logic signed [1:0] sign, input int weight);
+    if (sign > 0) begin
+      return 13'(weight);
+    end
+    if (sign < 0) begin
+      return -13'(weight);
+    end
+    return '0;
+  endfunction
+
   logic signed [1:0]  now_sign;
   logic signed [1:0]  previous_sign;
   logic signed [1:0]  older_sign;
@@ -180,8 +190,10 @@ module eq_error (
       ref_pulse1_i = (tentative_bits[0] != tentative_bits[2]) ? previous_sign : 2'sd0;
       ref_pulse1_q = 2'sd0;
     end
-    reference_i = 13'(REF_NOW * ref_now_i) + 13'(REF_PREVIOUS * ref_previous_i) + 13'(REF_PULSE1 * ref_pulse1_i);
-    reference_q = 13'(REF_NOW * ref_now_q) + 13'(REF_PREVIOUS * ref_previous_q) + 13'(REF_PULSE1 * ref_pulse1_q);
+    reference_i = reference_term(ref_now_i, REF_NOW) + reference_term(ref_previous_i, REF_PREVIOUS)
+                + reference_term(ref_pulse1_i, REF_PULSE1);
+    reference_q = reference_term(ref_now_q, REF_NOW) + reference_term(ref_previous_q, REF_PREVIOUS)
+                + reference_term(ref_pulse1_q, REF_PULSE1);
     dd_i = saturate12(32'(oldest_i) - 32'(reference_i));
     dd_q = saturate12(32'(oldest_q) - 32'(reference_q));
   end

@@ -83,11 +83,11 @@ module eq_regs #(
   localparam logic [31:0] DD_THRESHOLD_MASK    = 32'h0FFF_FFFF;
   localparam logic [31:0] DD_THRESHOLD_RESET   = 32'h0500_8000;
   localparam logic [31:0] LOSS_THRESHOLD_MASK  = 32'h0FFF_FFFF;
-  localparam logic [31:0] LOSS_THRESHOLD_RESET = 32'h0810_0000;
+  localparam logic [31:0] LOSS_THRESHOLD_RESET = 32'h0818_0000;
   localparam logic [31:0] STEP_LIMITS_MASK     = 32'h3FFF_FFFF;
   localparam logic [31:0] STEP_LIMITS_RESET    = 32'h1F4F_A040;
   localparam logic [31:0] STEP_RULE_MASK       = 32'h0000_0F0F;
-  localparam logic [31:0] STEP_RULE_RESET      = 32'h0000_0B05;
+  localparam logic [31:0] STEP_RULE_RESET      = 32'h0000_0B06;
   localparam logic [31:0] POWER_RULE_MASK      = 32'h0FFF_FFFF;
   localparam logic [31:0] POWER_RULE_RESET     = 32'h0410_0000;
   localparam logic [31:0] ERROR_POWER_MASK     = 32'h00FF_FFFF;
