@@ -146,6 +146,9 @@ module eq_detector (
   end
 
   // ADD COMPARE SELECT
+  // The select is written as an AND-OR so that synthesis keeps both sums ahead
+  // of it. As a mux, the two sums were shared into one adder behind the compare,
+  // which put two carry chains in series.
   metric_t metric_next [4];
   logic    moved_next [4];
 
@@ -158,7 +161,7 @@ module eq_detector (
       move_total = mover_metric[state] + METRIC_BITS'(extra[state]) + METRIC_BITS'(common[state]);
       margin = mover_metric[state] + METRIC_BITS'(extra[state]) - metric[state];
       moved_next[state] = !margin[METRIC_BITS-1] && (margin != '0);
-      metric_next[state] = moved_next[state] ? move_total : stay_total;
+      metric_next[state] = (move_total & {METRIC_BITS{moved_next[state]}}) | (stay_total & {METRIC_BITS{!moved_next[state]}});
     end
   end
 
