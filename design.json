@@ -51,13 +51,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=acquisition",
       "+test=freeze",
       "+test=restart",
       "+test=backpressure",
+      "+test=slow",
       "+test=refused",
       "+test=core_reset",
       "+test=ring_reset"
@@ -72,7 +74,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/jeddah_eq_func.sdc"
+      "constraints/jeddah_eq_func.sdc",
+      "constraints/jeddah_eq_shift.sdc"
     ]
   },
   "goal": {

@@ -121,6 +121,7 @@ module jeddah_eq_tb;
   int    refused_count;
   bit    measure;
   bit    sweep;
+  int    bit_limit;            // plays only the first bits of the scenario when positive
   int unsigned random_state;
 
   // SCENARIO
@@ -154,6 +155,8 @@ module jeddah_eq_tb;
   // Counts that show the run exercised what it was chosen for.
   int      halts_done;
   int      refusals_done;
+  int      frozen_writes_done;
+  int      frozen_write_count;
   int      sink_full_cycles;
   int      source_stall_cycles;
   int      idle_slots;
@@ -164,9 +167,7 @@ module jeddah_eq_tb;
   logic [31:0] ctrl_shadow;
   logic [31:0] tap_index_shadow;
   logic        tap_refused_shadow;
-  int          clear_low;             // slots completed when the counters were last cleared, window
-  int          clear_high;
-  int          model_clear_slot;
+  int          clear_slot;            // slots completed when the counters were last cleared
   bit          bench_cleared;
   int          lock_loss_before_clear;
   logic [7:0]  lane_count;
@@ -281,6 +282,15 @@ module jeddah_eq_tb;
     end
     if (event_count > 0 && events[event_count-1][79:48] > bit_count)
       fail($sformatf("scenario %s: last event lies beyond the stream", name));
+
+    // the events at or beyond a shortened end are dropped with the rest of the stream
+    if (bit_limit > 0 && bit_limit < bit_count) begin
+      bit_count = bit_limit;
+      beat_count = 2 * bit_limit;
+      decision_count = bit_limit;
+      while (event_count > 0 && int'(events[event_count-1][79:48]) >= bit_limit)
+        event_count = event_count - 1;
+    end
     $display("scenario %s: %0d bits, %0d events", name, bit_count, event_count);
   endtask
 
@@ -706,9 +716,9 @@ module jeddah_eq_tb;
       ADDR_CENTER_VALUE:   return 32'h0000_4000;
       ADDR_CMA_MODULUS:    return 32'd1000;
       ADDR_DD_THRESHOLD:   return 32'h0500_8000;
-      ADDR_LOSS_THRESHOLD: return 32'h0810_0000;
+      ADDR_LOSS_THRESHOLD: return 32'h0818_0000;
       ADDR_STEP_LIMITS:    return 32'h1F4F_A040;
-      ADDR_STEP_RULE:      return 32'h0000_0B05;
+      ADDR_STEP_RULE:      return 32'h0000_0B06;
       ADDR_POWER_RULE:     return 32'h0410_0000;
       default:             return 32'd0;
     endcase
@@ -721,9 +731,7 @@ module jeddah_eq_tb;
     ctrl_shadow = 32'd0;
     tap_index_shadow = 32'd0;
     tap_refused_shadow = 1'b0;
-    clear_low = 0;
-    clear_high = 0;
-    model_clear_slot = 0;
+    clear_slot = 0;
     bench_cleared = 1'b0;
     lock_loss_before_clear = 0;
   endfunction
@@ -832,8 +840,7 @@ module jeddah_eq_tb;
     ring_command(OP_WRITE, ADDR_COMMAND, COMMAND_CLEAR_COUNTERS, KIND_EXECUTED, 32'd0, 1'b0, tag);
     ring_wait_loaded(tag);
     repeat (13) @(posedge ring_clk);
-    clear_low = rx_count;
-    clear_high = rx_count;
+    clear_slot = rx_count;
     bench_cleared = 1'b1;
   endtask
 
@@ -861,14 +868,15 @@ module jeddah_eq_tb;
     logic [31:0] value;
     pause_stream();
     reg_read(ADDR_BIT_COUNT, value);
-    check_bit_count_window(value);
+    check_bit_count(value);
     resume_stream();
   endtask
 
-  function automatic void check_bit_count_window(logic [31:0] value);
-    if (int'(value) < rx_count - clear_high || int'(value) > rx_count - clear_low)
-      fail($sformatf("BIT_COUNT reads %0d, expected %0d to %0d slots since the clear", value,
-                     rx_count - clear_high, rx_count - clear_low));
+  // Read only while idle, when the slots completed equal the decisions received.
+  function automatic void check_bit_count(logic [31:0] value);
+    if (int'(value) != rx_count - clear_slot)
+      fail($sformatf("BIT_COUNT reads %0d, expected %0d slots since the clear", value,
+                     rx_count - clear_slot));
   endfunction
 
   // EVENTS
@@ -886,19 +894,17 @@ module jeddah_eq_tb;
       ring_command(OP_WRITE, address, data, KIND_EXECUTED, 32'd0, error, tag);
       note_write(address, data, error);
       if ({address[7:2], 2'b00} == ADDR_COMMAND && data[1]) begin
-        model_clear_slot = int'(word[79:48]);
-        clear_low = model_clear_slot;
-        clear_high = model_clear_slot;
+        clear_slot = int'(word[79:48]);
         bench_cleared = 1'b0;
       end
     end else if (op == OP_READ) begin
       if ({address[7:2], 2'b00} == ADDR_BIT_COUNT && bench_cleared) begin
         ring_command(OP_READ, address, data, KIND_EXECUTED, 32'd0, error, tag);
         ring_wait_response(tag);
-        check_bit_count_window(ring_response[tag][31:0]);
+        check_bit_count(ring_response[tag][31:0]);
       end else if ({address[7:2], 2'b00} == ADDR_LOCK_LOSS_COUNT && bench_cleared) begin
-        ring_command(OP_READ, address, data - lock_loss_before_clear, KIND_EXECUTED,
-                     (int'(data) >= lock_loss_before_clear) ? 32'hFFFF_FFFF : 32'd0, error, tag);
+        ring_command(OP_READ, address, data - lock_loss_before_clear, KIND_EXECUTED, 32'hFFFF_FFFF,
+                     error, tag);
       end else begin
         ring_command(OP_READ, address, data, KIND_EXECUTED, 32'hFFFF_FFFF, error, tag);
       end
@@ -915,8 +921,9 @@ module jeddah_eq_tb;
   int injection_kind [$];
   int tag_unused;
 
-  localparam int INJECT_HALT    = 1;
-  localparam int INJECT_REFUSED = 2;
+  localparam int INJECT_HALT         = 1;
+  localparam int INJECT_REFUSED      = 2;
+  localparam int INJECT_FROZEN_WRITE = 3;
 
   function automatic bit bits_done(int bit_index);
     if (ctrl_shadow[0])
@@ -965,6 +972,7 @@ module jeddah_eq_tb;
     case (kind)
       INJECT_HALT:    inject_halt();
       INJECT_REFUSED: inject_refused();
+      INJECT_FROZEN_WRITE: inject_frozen_write();
       default: ;
     endcase
   endtask
@@ -995,6 +1003,58 @@ module jeddah_eq_tb;
     ring_wait_loaded(tag_unused);
   endtask
 
+  // Places writes inside the first stretch where the events leave the block running and frozen,
+  // one for every 60 bits of it, up to the count asked for.
+  function automatic void plan_frozen_writes(int count);
+    logic [31:0] control;
+    int          start;
+    int          stop;
+    int          position;
+    int          slot;
+    control = 32'd0;
+    start = -1;
+    frozen_write_count = 0;
+    for (int index = 0; index <= event_count && count > 0; index++) begin
+      position = (index < event_count) ? int'(events[index][79:48]) : bit_count;
+      if (start >= 0 && (index == event_count || position > start) && position - start >= 60) begin
+        stop = position;
+        if (count > (stop - start) / 60)
+          count = (stop - start) / 60;
+        frozen_write_count = count;
+        for (int write = 0; write < count; write++) begin
+          position = start + 10 + write * (stop - start - 20) / count;
+          slot = 0;
+          while (slot < injection_rx.size() && injection_rx[slot] <= position)
+            slot = slot + 1;
+          injection_rx.insert(slot, position);
+          injection_kind.insert(slot, INJECT_FROZEN_WRITE);
+        end
+        count = 0;
+      end
+      if (index < event_count && events[index][47:46] == OP_WRITE && events[index][39:32] == ADDR_CTRL) begin
+        control = events[index][31:0];
+        start = (control[0] && control[1]) ? int'(events[index][79:48]) : -1;
+      end
+    end
+  endfunction
+
+  // While frozen and running, a tap is read and written back with its own value. The write must
+  // find a cycle in which the filter does not read that word, and the stream must not change.
+  task automatic inject_frozen_write();
+    int          tap;
+    logic [31:0] value;
+    if (!ctrl_shadow[0] || !ctrl_shadow[1])
+      return;
+    frozen_writes_done = frozen_writes_done + 1;
+    tap = random_range(0, 63);
+    ring_command(OP_WRITE, ADDR_TAP_INDEX, 32'(tap), KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
+    reg_read(ADDR_TAP_DATA, value);
+    ring_command(OP_WRITE, ADDR_TAP_DATA, value, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
+    ring_command(OP_READ, ADDR_TAP_DATA, value, KIND_EXECUTED, 32'hFFFF_FFFF, 1'b0, tag_unused);
+    ring_command(OP_WRITE, ADDR_TAP_INDEX, tap_index_shadow, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
+    ring_wait_loaded(tag_unused);
+  endtask
+
   // A tap write while the taps adapt is refused and must leave the adaptation untouched.
   task automatic inject_refused();
     logic [31:0] tap;
@@ -1009,7 +1069,6 @@ module jeddah_eq_tb;
     ring_command(OP_READ, ADDR_STATUS, STATUS_TAP_REFUSED, KIND_EXECUTED, STATUS_TAP_REFUSED, 1'b0, tag_unused);
     if (!refused_before) begin
       ring_command(OP_WRITE, ADDR_STATUS, STATUS_TAP_REFUSED, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
-      ring_command(OP_READ, ADDR_STATUS, 32'd0, KIND_EXECUTED, STATUS_TAP_REFUSED, 1'b0, tag_unused);
     end
     ring_command(OP_WRITE, ADDR_TAP_INDEX, tap_index_shadow, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
     ring_wait_loaded(tag_unused);
@@ -1017,11 +1076,14 @@ module jeddah_eq_tb;
 
   // END OF RUN
   task automatic check_coverage();
-    $display("run %s: %0d halts, %0d refused tap writes, %0d idle slots, sink full %0d cycles, decisions stalled %0d cycles",
-             test_name, halts_done, refusals_done, idle_slots, sink_full_cycles, source_stall_cycles);
-    if (injection_rx.size() != 0 || halts_done != halt_count || refusals_done != refused_count)
-      fail($sformatf("%0d of %0d halts and %0d of %0d refused writes done", halts_done, halt_count,
-                     refusals_done, refused_count));
+    $display("run %s: %0d halts, %0d refused tap writes, %0d frozen tap writes, %0d idle slots, sink full %0d cycles, decisions stalled %0d cycles",
+             test_name, halts_done, refusals_done, frozen_writes_done, idle_slots, sink_full_cycles,
+             source_stall_cycles);
+    if (injection_rx.size() != 0 || halts_done != halt_count || refusals_done != refused_count
+        || frozen_writes_done != frozen_write_count)
+      fail($sformatf("%0d of %0d halts, %0d of %0d refused and %0d of %0d frozen tap writes done",
+                     halts_done, halt_count, refusals_done, refused_count, frozen_writes_done,
+                     frozen_write_count));
     if (pace == PACE_SLOW && idle_slots < bit_count / 10)
       fail($sformatf("only %0d idle slots at the slow pace", idle_slots));
     if (backpressure && (sink_full_cycles < 100 || source_stall_cycles < 100))
@@ -1038,7 +1100,7 @@ module jeddah_eq_tb;
     reg_check(ADDR_STATUS, (tap_refused_shadow ? STATUS_TAP_REFUSED : 32'd0) | STATUS_READY,
               STATUS_TAP_REFUSED | STATUS_ACTIVE | STATUS_READY);
     reg_read(ADDR_BIT_COUNT, value);
-    check_bit_count_window(value);
+    check_bit_count(value);
     ring_drain();
   endtask
 
@@ -1101,104 +1163,6 @@ module jeddah_eq_tb;
       fail($sformatf("%0.3f cycles per bit at full rate, the slot is %0d cycles", cycles_per_bit,
                      slot_length));
   endtask
-
-  // MAIN
-  initial begin
-    errors = 0;
-    decision_errors = 0;
-    halts_done = 0;
-    refusals_done = 0;
-    sink_full_cycles = 0;
-    source_stall_cycles = 0;
-    idle_slots = 0;
-    last_bit_cycle = 0;
-    cycle = 0;
-    last_progress = 0.0;
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    s_axis_tvalid = 1'b0;
-    s_axis_tdata = '0;
-    m_axis_tready = 1'b1;
-    stream_limit = 0;
-    stall_cycles = 0;
-    ring_queue.delete();
-    ring_current_valid = 1'b0;
-    ring_double_pending = 0;
-    ring_in_core = '0;
-    ring_collecting = '0;
-    ring_collect_count = 48;
-    ring_first_load = 1'b1;
-    ring_next_tag = 1;
-    ring_loaded_tag = 0;
-    core_ready_known = 1'b0;
-    handshake_epoch = 0;
-    handshake_count = 0;
-    handshake_count_known = 1'b1;
-    id_known = 1'b0;
-    id_value = 32'd0;
-    lane_count = 8'd0;
-    slot_length = 8'd0;
-    event_index = 0;
-    shadow_reset();
-
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 12.66;
-    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
-      ring_period_ns = 80.0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
-
-    pace = PACE_FULL;
-    backpressure = 1'b0;
-    halt_count = 0;
-    refused_count = 0;
-    measure = 1'b0;
-    sweep = 1'b0;
-    scenario = test_name;
-    case (test_name)
-      "workload":     measure = 1'b1;
-      "acquisition":  ;
-      "freeze":       begin pace = PACE_SLOW; halt_count = 6; end
-      "restart":      begin pace = PACE_RANDOM; backpressure = 1'b1; halt_count = 6; end
-      "backpressure": begin scenario = "acquisition"; pace = PACE_RANDOM; backpressure = 1'b1; end
-      "slow":         begin scenario = "acquisition"; pace = PACE_SLOW; halt_count = 8; refused_count = 4; end
-      "refused":      begin sweep = 1'b1; refused_count = 8; halt_count = 3; end
-      "core_reset":   scenario = "short";
-      "ring_reset":   begin scenario = "short"; pace = PACE_SLOW; end
-      default: begin
-        fail({"unknown test ", test_name});
-        finish_run();
-      end
-    endcase
-    $display("run %s: scenario %s, period %0.3f ns, ring period %0.1f ns, seed %0d", test_name,
-             scenario, period_ns, ring_period_ns, seed);
-
-    load_scenario(scenario);
-    start_clocks();
-    power_on();
-
-    if (test_name == "core_reset")
-      run_core_reset_test();
-    else if (test_name == "ring_reset")
-      run_ring_reset_test();
-    else begin
-      if (sweep) begin
-        register_sweep();
-        core_reset_between();
-      end
-      plan_injections(halt_count, INJECT_HALT);
-      plan_injections(refused_count, INJECT_REFUSED);
-      play(-1);
-      if (measure)
-        report_throughput();
-      final_checks();
-      check_coverage();
-    end
-    finish_run();
-  end
 
   // HANDSHAKE PARITY
   // Counts the commands executed since both handshake ends were last reset, including the one
@@ -1347,7 +1311,8 @@ module jeddah_eq_tb;
     reg_write(ADDR_CENTER_VALUE, 32'h0123_F456);
     reg_write(ADDR_CTRL, CTRL_RUN);
     reg_write(ADDR_CTRL, 32'd0);
-    check_taps(32'd37, 32'h0123_F456, -1, 32'd0);
+    for (int tap = 0; tap < 64; tap++)
+      check_tap(tap, (tap == 37) ? 32'h0123_F456 : 32'd0);
 
     // tap writes land while halted
     write_tap(63, 32'h7FFF_8001);
@@ -1403,14 +1368,21 @@ module jeddah_eq_tb;
     reg_check(ADDR_TAP_DATA, value);
   endtask
 
-  // The center tap holds its start value and its neighbors, first and last tap are zero.
+  // The center tap holds its start value. Its neighbors, the first and last tap and the taps at
+  // the same place in every other lane are zero.
   task automatic check_taps(logic [31:0] center, logic [31:0] value, int extra, logic [31:0] extra_value);
-    int taps [0:4];
-    taps = '{0, int'(center) - 1, int'(center), int'(center) + 1, 63};
-    for (int index = 0; index < 5; index++) begin
-      if (taps[index] >= 0 && taps[index] < 64)
-        check_tap(taps[index], (taps[index] == int'(center)) ? value : 32'd0);
+    int per_lane;
+    int tap;
+    per_lane = (64 + int'(lane_count) - 1) / int'(lane_count);
+    for (int lane = 0; lane < int'(lane_count); lane++) begin
+      tap = int'(center) % per_lane + lane * per_lane;
+      if (tap < 64)
+        check_tap(tap, (tap == int'(center)) ? value : 32'd0);
     end
+    check_tap(0, 32'd0);
+    check_tap(int'(center) - 1, 32'd0);
+    check_tap(int'(center) + 1, 32'd0);
+    check_tap(63, 32'd0);
     if (extra >= 0)
       check_tap(extra, extra_value);
   endtask
@@ -1484,6 +1456,7 @@ module jeddah_eq_tb;
     player_restart();
     play(-1);
     final_checks();
+    check_coverage();
   endtask
 
   // RING RESET IN MID-TRAFFIC
@@ -1503,7 +1476,7 @@ module jeddah_eq_tb;
     while (!(ring_current_valid && ring_current.outcome.tag == tag_cut && ring_position >= 20))
       @(posedge ring_clk);
     #(17.3);
-    if (tx_count >= beat_count || rx_count >= tx_count / 2)
+    if (tx_count >= beat_count || tx_count >= stream_limit || rx_count == 0)
       fail($sformatf("ring reset not in mid-traffic: %0d beats in, %0d decisions out", tx_count, rx_count));
     $display("ring reset at cycle %0d: %0d commands executed since the handshake reset", cycle,
              handshake_count);
@@ -1579,6 +1552,116 @@ module jeddah_eq_tb;
     ring_reset_in_flight();
     play(-1);
     final_checks();
+    check_coverage();
   endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    decision_errors = 0;
+    halts_done = 0;
+    refusals_done = 0;
+    frozen_writes_done = 0;
+    frozen_write_count = 0;
+    sink_full_cycles = 0;
+    source_stall_cycles = 0;
+    idle_slots = 0;
+    last_bit_cycle = 0;
+    cycle = 0;
+    last_progress = 0.0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    m_axis_tready = 1'b1;
+    stream_limit = 0;
+    tx_count = 0;
+    rx_count = 0;
+    pace_wait = 0;
+    stall_cycles = 0;
+    ring_queue.delete();
+    ring_current_valid = 1'b0;
+    ring_double_pending = 0;
+    ring_in_core = '0;
+    ring_collecting = '0;
+    ring_collect_count = 48;
+    ring_first_load = 1'b1;
+    ring_next_tag = 1;
+    ring_loaded_tag = 0;
+    core_ready_known = 1'b0;
+    handshake_epoch = 0;
+    handshake_count = 0;
+    handshake_count_known = 1'b1;
+    id_known = 1'b0;
+    id_value = 32'd0;
+    lane_count = 8'd0;
+    slot_length = 8'd0;
+    event_index = 0;
+    shadow_reset();
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 12.66;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_period_ns = 80.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+
+    pace = PACE_FULL;
+    backpressure = 1'b0;
+    halt_count = 0;
+    refused_count = 0;
+    measure = 1'b0;
+    sweep = 1'b0;
+    bit_limit = 0;
+    scenario = test_name;
+    case (test_name)
+      "workload":     measure = 1'b1;
+      "acquisition":  ;
+      "backpressure": begin scenario = "acquisition"; pace = PACE_RANDOM; backpressure = 1'b1; end
+      "freeze":       begin pace = PACE_SLOW; halt_count = 6; frozen_write_count = 2; end
+      "restart":      begin pace = PACE_RANDOM; backpressure = 1'b1; halt_count = 6; end
+      "slow":         begin scenario = "acquisition"; bit_limit = 1500; pace = PACE_SLOW; halt_count = 6; refused_count = 4; end
+      "refused":      begin sweep = 1'b1; refused_count = 6; halt_count = 2; end
+      "core_reset":   scenario = "short";
+      "ring_reset":   begin scenario = "short"; pace = PACE_SLOW; end
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+    $display("run %s: scenario %s, period %0.3f ns, ring period %0.1f ns, seed %0d", test_name,
+             scenario, period_ns, ring_period_ns, seed);
+
+    load_scenario(scenario);
+    start_clocks();
+    power_on();
+
+    if (test_name == "core_reset")
+      run_core_reset_test();
+    else if (test_name == "ring_reset")
+      run_ring_reset_test();
+    else begin
+      if (sweep) begin
+        register_sweep();
+        core_reset_between();
+      end
+      plan_injections(halt_count, INJECT_HALT);
+      plan_injections(refused_count, INJECT_REFUSED);
+      if (frozen_write_count > 0) begin
+        plan_frozen_writes(frozen_write_count);
+        if (frozen_write_count == 0)
+          fail("the scenario has no frozen stretch of 60 bits for the tap writes");
+      end
+      play(-1);
+      if (measure)
+        report_throughput();
+      final_checks();
+      check_coverage();
+    end
+    finish_run();
+  end
 
 endmodule

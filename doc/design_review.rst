@@ -1,0 +1,59 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and nine faults were shown with a failing case. The table keeps each finding, its fix as it stands in the specification, and the bench run or flow run that covers it. Bench runs are the ``+test=`` names of ``tb/jeddah_eq_tb.sv``. Flow runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The ring's request toggle and the core's last-seen copy were each reset by one domain only. A ring reset alone after an odd number of commands flips the toggle, and the core executes a stale frame. A core reset alone replays the last command, and a command loaded while ``rst_n`` is held runs later although it was reported as no-response.
+     - Both ends of the handshake are reset by either reset, through each domain's own reset synchronizer. The core copies the frame when it accepts it. No-response comes from the synchronized core-not-ready status.
+     - ``core_reset`` and ``ring_reset``: each reset alone in mid-traffic and mid-transfer, after an odd and an even number of commands, a load while ``rst_n`` is held, and an access in the first cycle after each reset ends, with register read-back for lost or extra writes.
+   * - R2
+     - high
+     - The error's repeater stage sat in the gated MAC group and the update group was gated while frozen or halted. One idle slot lost the error of bit n-4, and every later update paired with the wrong bit.
+     - The repeater, the landing register and the error queue run on the lane's ungated clock. The update gate opens one slot before the first update after a halt or freeze.
+     - ``freeze`` and ``restart`` (freeze and unfreeze, halt and resume, against the model's outputs and tap read-back), ``backpressure`` (slots stopped by the decision stream), and every scenario replayed with the input at about 3 Mb/s so that slots go idle.
+   * - R3
+     - high
+     - A ring tap write in a free port-0 cycle met the port-1 read of the same word, and the write-back of the old tap plus its update overwrote it. At L = 3 and 5 no schedule avoids the same-address cycle.
+     - Tap reads capture the filter's own port-1 read. Tap writes are carried out only while frozen or halted, in a cycle without a port-1 read of that word, and are refused with an error otherwise.
+     - ``freeze`` (writes to the first, a middle and the last tap while frozen, read-back and later outputs against the model), ``refused`` (write while adapting: error, ``TAP_REFUSED``, taps unchanged). The assertion in ``eq_sram`` fails on a same-address read and write in one cycle in every run.
+   * - R4
+     - high
+     - With look-ahead J the tentative decision is bit n-4-J, not n-4. The DD error was paired with the wrong window, and at the CMA to DD switch one bit's error was used twice.
+     - Every error, CMA and DD, refers to bit n-4-J. The update in slot n uses bit n-6-J's window.
+     - ``acquisition`` and ``workload``: decisions and the read-back of all 64 taps match the bit-exact model across the switch. The model asserts that each bit's error is applied at most once.
+   * - R5
+     - high
+     - ``addr0``, ``addr1`` and ``wmask0`` of the SRAM have a 40 ps max transition in the Liberty that no cell meets at SS, so the flow's repair loops on 160 pins.
+     - The pins are listed under ``[[timing.macro_pin]]`` and held to the SDC's transition limit. The flow reads a run-time copy of the view without the 40 ps limit.
+     - First placement run (``runs/``): no repair loop on these pins. Sign-off's electrical check on the routed database.
+   * - R6
+     - medium
+     - Only ``addr1[0]``, ``clk1`` and ``dout1`` are on the SRAM's top edge. Flops beside ``addr1[1:7]`` at the port-0 end sit on another clock branch than ``clk1``, and the bank gap carries about 70 wires, not 32.
+     - Address and select flops sit beside their port's clock pin, and ``addr1[1:7]`` runs down the gap with a full cycle. The gap budget counts 70 wires.
+     - Placement and global route runs (``runs/``): overflow in the bank gaps, and hold at FF on the SRAM address pins in the sign-off timing report.
+   * - R7
+     - medium
+     - At L = 5 the 48% outline is 2,636 um wide, and a row of five macros needs at least 2,639 um.
+     - Two rows serve L = 3 and 4. At L = 5 the fifth lane's pair goes in the middle band, and that arrangement is reviewed before use.
+     - ``scripts/check_floorplan.py`` on the placed database at the chosen L = 4 (macros legal inside the core, channel widths).
+   * - R8
+     - medium
+     - The init pass used the reset value of the center tap 3.2 us before the host could program it through the ring.
+     - The init pass after reset clears the delay banks only. The taps are initialized when ``RUN`` is set or a restart is written, and ``s_axis_tready`` stays low until then.
+     - ``restart``: a non-default center tap and parameters programmed after reset, all 64 taps read back after the first initialization, first outputs against the model. ``core_reset``: a beat offered in the first cycle after reset ends is not accepted.
+   * - R9
+     - medium
+     - Revision B tightened hold uncertainty with one named clock entry, so ``ring_clk`` would have been signed off at 40 ps.
+     - Revision B's configuration uses a clock entry of name ``*`` with modes ``func`` and ``shift``, and its SDC sets 60 ps on both clocks.
+     - Revision B's sign-off run (not yet built).
