@@ -1,4 +1,4 @@
-// MAC lane: filter and tap update for one share of the taps, with its tap and delay banks.
+// MAC lane with the filter and tap update for its share of the taps and its two memory banks.
 module eq_lane #(
   parameter int NUM_LANES = 4,
   parameter int LANE      = 0
@@ -37,6 +37,9 @@ module eq_lane #(
   localparam int TAPS = (64 + NUM_LANES - 1) / NUM_LANES;
   localparam int FIRST_TAP = LANE * TAPS;
   localparam int UPDATE_LAG = 7;             // update window is bit n-6-J, J = 1
+  localparam int PRODUCT_ROWS = 25;
+
+  typedef logic [PRODUCT_ROWS-1:0][28:0] product_rows_t;
 
   // ISSUE STAGE
   logic [6:0] tap_global;
@@ -56,13 +59,30 @@ module eq_lane #(
   assign update_read = tap_fetch && tap_update && tap_used;
 
   // CONTROL PIPELINE
-  // Stage names follow the tap's access cycle c: port registers hold in c-1,
-  // the macro is accessed in c, read data is captured for c+1.
-  logic       read_port, read_access;
-  logic       fetch_port, fetch_access, fetch_1, fetch_2, fetch_3;
-  logic       first_port, first_access, first_1, first_2, first_3;
-  logic       last_port, last_access, last_1, last_2, last_3;
-  logic       update_port, update_access, update_1, update_2, update_3;
+  // Stage names follow the access cycle c of a tap. Port registers hold in
+  // c-1, the macro is accessed in c, and read data is captured for c+1.
+  logic       read_port;
+  logic       read_access;
+  logic       fetch_port;
+  logic       fetch_access;
+  logic       fetch_1;
+  logic       fetch_2;
+  logic       fetch_3;
+  logic       first_port;
+  logic       first_access;
+  logic       first_1;
+  logic       first_2;
+  logic       first_3;
+  logic       last_port;
+  logic       last_access;
+  logic       last_1;
+  logic       last_2;
+  logic       last_3;
+  logic       update_port;
+  logic       update_access;
+  logic       update_1;
+  logic       update_2;
+  logic       update_3;
   logic [4:0] update_index;                  // tap written from stage c+3
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,59 +269,61 @@ module eq_lane #(
 
   assign tap_word = tap_capture;
 
-  // partial products, sample split into low and high six bits
-  logic signed [11:0] sample_i;
-  logic signed [11:0] sample_q;
-  logic signed [15:0] tap_i;
-  logic signed [15:0] tap_q;
-  logic signed [6:0]  sample_i_low;
-  logic signed [6:0]  sample_q_low;
-  logic signed [5:0]  sample_i_high;
-  logic signed [5:0]  sample_q_high;
-
-  assign sample_i = sample_capture[11:0];
-  assign sample_q = sample_capture[23:12];
-  assign tap_i = tap_capture[15:0];
-  assign tap_q = tap_capture[31:16];
-  assign sample_i_low = {1'b0, sample_i[5:0]};
-  assign sample_q_low = {1'b0, sample_q[5:0]};
-  assign sample_i_high = sample_i[11:6];
-  assign sample_q_high = sample_q[11:6];
-
-  logic signed [22:0] real_low;
-  logic signed [22:0] real_high;
-  logic signed [22:0] imag_low;
-  logic signed [22:0] imag_high;
+  // complex product in carry-save form
+  // Each component is 25 rows (two 12-bit by 16-bit products and one row of
+  // sign corrections) reduced to two by seven levels of full adders, so the
+  // carry chain is left to the next stage.
+  logic [28:0] real_sum;
+  logic [28:0] real_carry;
+  logic [28:0] imag_sum;
+  logic [28:0] imag_carry;
 
   always_ff @(posedge mac_clock) begin
-    real_low <= 23'(sample_i_low * tap_i) - 23'(sample_q_low * tap_q);
-    real_high <= 23'(sample_i_high * tap_i) - 23'(sample_q_high * tap_q);
-    imag_low <= 23'(sample_i_low * tap_q) + 23'(sample_q_low * tap_i);
-    imag_high <= 23'(sample_i_high * tap_q) + 23'(sample_q_high * tap_i);
+    {real_carry, real_sum} <= carry_save(product_rows(sample_capture[11:0], tap_capture[15:0],
+                                                      sample_capture[23:12], tap_capture[31:16], 1'b1));
+    {imag_carry, imag_sum} <= carry_save(product_rows(sample_capture[11:0], tap_capture[31:16],
+                                                      sample_capture[23:12], tap_capture[15:0], 1'b0));
   end
 
-  // complex product
   logic signed [28:0] product_i;
   logic signed [28:0] product_q;
 
   always_ff @(posedge mac_clock) begin
-    product_i <= (29'(real_high) <<< 6) + 29'(real_low);
-    product_q <= (29'(imag_high) <<< 6) + 29'(imag_low);
+    product_i <= real_sum + real_carry;
+    product_q <= imag_sum + imag_carry;
   end
 
-  // accumulator, one plain add per stage
-  logic signed [33:0] accumulator_i;
-  logic signed [33:0] accumulator_q;
+  // accumulator
+  // Split at bit 17 to halve the carry chain. The carry of the low half is
+  // added into the high half with the next tap, and the carry of the last tap
+  // on the way out to the combiner.
+  logic [16:0] accumulator_i_low;
+  logic [16:0] accumulator_q_low;
+  logic [16:0] accumulator_i_high;
+  logic [16:0] accumulator_q_high;
+  logic        carry_i;
+  logic        carry_q;
+  logic [33:0] product_i_wide;
+  logic [33:0] product_q_wide;
+
+  assign product_i_wide = 34'(product_i);
+  assign product_q_wide = 34'(product_q);
 
   always_ff @(posedge mac_clock) begin
     if (fetch_3) begin
-      accumulator_i <= (first_3 ? 34'sd0 : accumulator_i) + 34'(product_i);
-      accumulator_q <= (first_3 ? 34'sd0 : accumulator_q) + 34'(product_q);
+      {carry_i, accumulator_i_low} <= first_3 ? {1'b0, product_i_wide[16:0]}
+                                              : accumulator_i_low + product_i_wide[16:0];
+      {carry_q, accumulator_q_low} <= first_3 ? {1'b0, product_q_wide[16:0]}
+                                              : accumulator_q_low + product_q_wide[16:0];
+      accumulator_i_high <= first_3 ? product_i_wide[33:17]
+                                    : accumulator_i_high + product_i_wide[33:17] + 17'(carry_i);
+      accumulator_q_high <= first_3 ? product_q_wide[33:17]
+                                    : accumulator_q_high + product_q_wide[33:17] + 17'(carry_q);
     end
   end
 
-  assign sum_i = accumulator_i;
-  assign sum_q = accumulator_q;
+  assign sum_i = {accumulator_i_high + 17'(carry_i), accumulator_i_low};
+  assign sum_q = {accumulator_q_high + 17'(carry_q), accumulator_q_low};
 
   // ERROR PATH
   // Repeater, landing register and queue stay on the lane clock, so that an
@@ -431,6 +453,76 @@ module eq_lane #(
     end else begin
       return value[15:0];
     end
+  endfunction
+
+  // Rows of a * b +/- c * d with the 12-bit samples as multipliers. Rows of
+  // negative weight are inverted, and the ones that complete their two's
+  // complement are gathered in the last row.
+  function automatic product_rows_t product_rows(input logic [11:0] sample_a, input logic [15:0] tap_a,
+                                                 input logic [11:0] sample_b, input logic [15:0] tap_b,
+                                                 input logic subtract);
+    product_rows_t rows;
+    logic [28:0] tap_a_wide;
+    logic [28:0] tap_b_wide;
+    tap_a_wide = 29'(signed'(tap_a));
+    tap_b_wide = 29'(signed'(tap_b));
+    for (int k = 0; k < 12; k++) begin
+      rows[k] = sample_a[k] ? ((k == 11) ? (~tap_a_wide << k) : (tap_a_wide << k)) : 29'd0;
+      rows[12 + k] = sample_b[k] ? (((k == 11) != subtract) ? (~tap_b_wide << k) : (tap_b_wide << k)) : 29'd0;
+    end
+    if (subtract) begin
+      rows[24] = 29'({sample_a[11], sample_b[10:0]});
+    end else begin
+      rows[24] = 29'({sample_a[11] & sample_b[11], sample_a[11] ^ sample_b[11]}) << 11;
+    end
+    return rows;
+  endfunction
+
+  // one full adder per bit, {carry, sum}
+  function automatic logic [57:0] full_adders(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    logic [28:0] half;
+    logic [28:0] sum;
+    logic [28:0] carry;
+    half = a ^ b;
+    sum = half ^ c;
+    carry = ((a & b) | (half & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Wallace reduction of the 25 rows to a sum and a carry row, {carry, sum}
+  // The rows per level are 25, 17, 12, 8, 6, 4, 3 and 2.
+  function automatic logic [57:0] carry_save(input product_rows_t rows);
+    logic [16:0][28:0] level_1;
+    logic [11:0][28:0] level_2;
+    logic [7:0][28:0]  level_3;
+    logic [5:0][28:0]  level_4;
+    logic [3:0][28:0]  level_5;
+    logic [2:0][28:0]  level_6;
+    logic [1:0][28:0]  level_7;
+    for (int group = 0; group < 8; group++) begin
+      {level_1[2 * group + 1], level_1[2 * group]} = full_adders(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    level_1[16] = rows[24];
+    for (int group = 0; group < 5; group++) begin
+      {level_2[2 * group + 1], level_2[2 * group]} = full_adders(level_1[3 * group], level_1[3 * group + 1], level_1[3 * group + 2]);
+    end
+    level_2[10] = level_1[15];
+    level_2[11] = level_1[16];
+    for (int group = 0; group < 4; group++) begin
+      {level_3[2 * group + 1], level_3[2 * group]} = full_adders(level_2[3 * group], level_2[3 * group + 1], level_2[3 * group + 2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      {level_4[2 * group + 1], level_4[2 * group]} = full_adders(level_3[3 * group], level_3[3 * group + 1], level_3[3 * group + 2]);
+    end
+    level_4[4] = level_3[6];
+    level_4[5] = level_3[7];
+    for (int group = 0; group < 2; group++) begin
+      {level_5[2 * group + 1], level_5[2 * group]} = full_adders(level_4[3 * group], level_4[3 * group + 1], level_4[3 * group + 2]);
+    end
+    {level_6[1], level_6[0]} = full_adders(level_5[0], level_5[1], level_5[2]);
+    level_6[2] = level_5[3];
+    {level_7[1], level_7[0]} = full_adders(level_6[0], level_6[1], level_6[2]);
+    return {level_7[1], level_7[0]};
   endfunction
 
 endmodule

@@ -1,4 +1,4 @@
-// Slot sequencer: drives every lane in lockstep and serves ring tap access.
+// Slot sequencer that drives the lanes in lockstep and serves ring tap access.
 module eq_sequencer #(
   parameter int NUM_LANES = 4
 ) (
@@ -118,6 +118,8 @@ module eq_sequencer #(
 
   logic slot_ending;
   logic slot_start;
+  logic slot_next_active;
+  logic sample_next;
   logic restart_drained;
   logic tap_init_start;
   logic update_busy;
@@ -133,8 +135,10 @@ module eq_sequencer #(
                    && ({1'b0, free_count} > {2'b00, decisions_in_flight});
   assign update_busy = (slot_active && slot_updates) || (update_tail != 3'd0);
 
+  assign slot_next_active = slot_start || (slot_active && !slot_ending);
   assign phase_next = slot_start ? 5'd0 : phase + 5'd1;
-  assign fetch_next = (slot_start || (slot_active && !slot_ending)) && (phase_next >= 5'd4);
+  assign sample_next = slot_next_active && (phase_next < 5'd4);
+  assign fetch_next = slot_next_active && (phase_next >= 5'd4);
   assign fetch_index_next = phase_next - 5'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -294,8 +298,6 @@ module eq_sequencer #(
     end
     if (capture_delay[3]) begin
       tap_rdata <= lane_tap_word[32 * tap_lane +: 32];
-    end else if (store_issue || tap_refuse) begin
-      tap_rdata <= 32'd0;
     end
   end
 
@@ -311,7 +313,7 @@ module eq_sequencer #(
       lane_error_clear <= 1'b0;
       error_restart <= 1'b0;
     end else begin
-      lane_sample_write <= init_active || ((slot_start || slot_active && !slot_ending) && phase_next < 5'd4);
+      lane_sample_write <= init_active || sample_next;
       lane_tap_fetch <= fetch_next;
       lane_tap_update <= fetch_next && slot_updates;
       lane_tap_read <= direct_read;
@@ -329,7 +331,7 @@ module eq_sequencer #(
       lane_sample_stream <= init_address[7:6];
       lane_bit_pointer <= init_address[5:0];
       lane_sample_data <= 24'd0;
-    end else begin
+    end else if (sample_next) begin
       lane_sample_stream <= phase_next[1:0];
       lane_bit_pointer <= slot_ending ? bit_pointer + 6'd1 : bit_pointer;
       lane_sample_data <= bit_samples[24 * phase_next[1:0] +: 24];
