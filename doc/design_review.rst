@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before any design work, by review
      - high
      - The error's repeater stage sat in the gated MAC group and the update group was gated while frozen or halted. One idle slot lost the error of bit n-4, and every later update paired with the wrong bit.
      - The repeater, the landing register and the error queue run on the lane's ungated clock. The update gate opens one slot before the first update after a halt or freeze.
-     - ``freeze`` and ``restart`` (freeze and unfreeze, halt and resume, against the model's outputs and tap read-back), ``backpressure`` (slots stopped by the decision stream), and every scenario replayed with the input at about 3 Mb/s so that slots go idle.
+     - ``freeze`` and ``slow`` (input at about 2.6 Mb/s so that a third of the slots are followed by an idle slot, halts, freeze and unfreeze), ``restart`` (random gaps, back-pressure, halt and resume), ``backpressure`` (long stalls), all against the model's decisions and tap read-back. With the repeater moved onto the gated clock in a scratch copy of the RTL, ``slow`` fails at beat 39 while ``workload`` passes.
    * - R3
      - high
      - A ring tap write in a free port-0 cycle met the port-1 read of the same word, and the write-back of the old tap plus its update overwrote it. At L = 3 and 5 no schedule avoids the same-address cycle.

@@ -3,7 +3,7 @@ Jeddah-EQ specification
 
 Jeddah-EQ is the adaptive equalizer and trellis detector of an SOQPSK-TG telemetry receiver. It takes the RHCP and LHCP branches of the receiver as 12-bit complex samples at two samples per bit, after timing recovery, and filters each branch with a 32-tap fractionally spaced equalizer split into even and odd polyphase halves. Both branches are summed into one output per bit. A 4-state trellis on the two principal PAM pulses of SOQPSK-TG detects the bits. The taps start blind with the constant-modulus error and switch to decision-directed normalized LMS with a variable step once the error is small. The block runs at 79 MHz (12.66 ns) in sky130hd with eight 256x32 dual-port SRAMs and is sized for one decision every 20 cycles (3.95 Mb/s).
 
-What is seen at the ports and in the registers is given in the interface note (``doc/interface.rst``). This note gives the inside: units, schedule, number formats, the algorithm and the floorplan. The bit-exact reference model is ``model/jeddah_model.py``, and where this text and the model disagree the model is the one the RTL is checked against.
+What is seen at the ports and in the registers is given in the Jeddah-EQ interface note. This note gives the inside: units, schedule, number formats, the algorithm and the floorplan. The bit-exact reference model is ``model/jeddah_model.py``, and where this text and the model disagree the model is the one the RTL is checked against.
 
 The polyphase split, the blind start, normalized LMS and the step rule follow the dissertation on electronic compensation of polarization-mode dispersion, sections 5.2.1 to 5.2.4 (LMS, NLMS after diversity reception, the fractionally spaced equalizer, the step control of Kwong) and 5.3 (the constant-modulus algorithm). That work was done for fiber. The telemetry side, that is the SOQPSK-TG waveform, its PAM pulses, the trellis and the lock rules, is ours.
 
@@ -373,6 +373,7 @@ Clocks and resets
 - ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through ``eq_reset_sync`` in their own domains. ``test_mode`` bypasses the synchronizers and opens every clock gate.
 - A core reset clears the detector's metrics, survivors, history and reliability line, the error unit's y history, error power, P, step, mode and lock, and the gain. Delay-bank contents are cleared by the init pass, and the taps are written when ``RUN`` is first set.
 - Clock gates sit on the lane MAC groups, the lane update groups and every detector stage. The lane repeater, landing register and error queue and the whole error unit run on the ungated clock, so no error is lost to an idle slot, a halt or a freeze.
+- The update group's gate opens in exactly the cycles in which its stages load, including the first update after a halt or a freeze. The plan opened it one slot ahead of that update. That margin is not needed, because the error that the update uses waits in the queue on the ungated clock.
 - Ring commands cross as a held 48-bit frame qualified by a synchronized toggle. Both ends of the handshake are reset by either reset.
 - Scan: every flop except synchronizer stages is a scan flop, eight chains on ``clk`` and one on ``ring_clk``. Shift runs both clocks at 20 MHz.
 

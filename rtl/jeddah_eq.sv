@@ -53,7 +53,6 @@ module jeddah_eq #(
   logic        ctrl_freeze;
   logic        ctrl_dd_enable;
   logic        restart_pulse;
-  logic        clear_counters_pulse;
   logic [5:0]  center_index;
   logic [31:0] center_value;
   logic [31:0] cma_modulus;
@@ -120,7 +119,7 @@ module jeddah_eq #(
     .ctrl_freeze          (ctrl_freeze),
     .ctrl_dd_enable       (ctrl_dd_enable),
     .restart_pulse        (restart_pulse),
-    .clear_counters_pulse (clear_counters_pulse),
+    .clear_counters_pulse (),
     .center_index         (center_index),
     .center_value         (center_value),
     .cma_modulus          (cma_modulus),

@@ -22,10 +22,10 @@ def north_tap_bank(block):
 
 def flip_macro(block):
     inst = north_tap_bank(block)
-    box = inst.getBBox()
+    x, y = inst.getBBox().xMin(), inst.getBBox().yMin()
     inst.setPlacementStatus("PLACED")
     inst.setOrient("R0")
-    inst.setLocation(box.xMin(), box.yMin())
+    inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
 
 
@@ -33,7 +33,7 @@ def move_pin_south(block):
     bpin = block.findBTerm("m_axis_tready").getBPins()[0]
     box = bpin.getBoxes()[0]
     layer = box.getTechLayer()
-    width, length = box.dx(), box.dy()
+    width, length = box.getDX(), box.getDY()
     middle = block.getDieArea().xCenter()
     odb.dbBox_destroy(box)
     odb.dbBox_create(bpin, layer, middle, 0, middle + min(width, length), max(width, length))
@@ -54,7 +54,13 @@ def stray_met5(block):
     odb.dbSBox_create(wire, layer, core.xMin(), core.yCenter(), core.xMax(), core.yCenter() + 1600, "STRIPE")
 
 
+def open_supply(block):
+    inst = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.findITerm("VPWR"))
+    inst.findITerm("VPWR").disconnect()
+
+
 spoil("macro_flipped", flip_macro)
 spoil("pin_south", move_pin_south)
 spoil("chain_broken", break_chain)
 spoil("met5_stray", stray_met5)
+spoil("supply_open", open_supply)
