@@ -1,0 +1,34 @@
+.PHONY: checks checks-rtl checks-reset checks-loop checks-scan checks-hold checks-floorplan checks-faults
+
+# Database on which hold repair's share of the cell area is measured.
+HOLD_DB ?= $(BUILD_DIR)/6_final.odb
+
+checks: checks-reset checks-loop checks-scan checks-hold checks-floorplan
+checks-rtl: checks-reset checks-loop
+
+# RESET WITH UNKNOWN STARTING STATE
+checks-reset:
+	python3 checks/reset_check.py --record
+
+# ADAPTATION LOOP LATENCY
+checks-loop:
+	python3 checks/loop_latency.py --record
+
+# SCAN FLUSH THROUGH EVERY CHAIN
+checks-scan:
+	python3 checks/scan_flush.py --record
+
+# HOLD CELL SHARE
+checks-hold:
+	$(OPENROAD) -python checks/hold_share.py $(HOLD_DB) --record
+
+# Starting utilization and aspect ratio are held by the floorplan check.
+checks-floorplan:
+	@grep -q '"starting utilization"' scripts/check_floorplan.py && grep -q '"aspect ratio"' scripts/check_floorplan.py || \
+	    { echo "checks: scripts/check_floorplan.py no longer checks utilization and aspect ratio" >&2; exit 1; }
+	@echo "checks: starting utilization and aspect ratio are checked by scripts/check_floorplan.py (make check_floorplan)"
+
+# SPOILED INPUTS
+# Each check must fail on its own spoiled input from tests/cases.
+checks-faults:
+	python3 checks/faults.py --hold-db $(HOLD_DB)

@@ -1,0 +1,104 @@
+import argparse
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import common
+
+CASES = common.ROOT / "tests" / "cases"
+OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("checks", nargs="*", default=["reset", "loop", "scan", "hold"])
+parser.add_argument("--hold-db", default=str(common.ROOT / "build" / "jeddah_eq" / "6_final.odb"))
+args = parser.parse_args()
+
+out = common.BUILD / "faults"
+
+
+def expected(case):
+    spoiler, text = (CASES / case / "expected.txt").read_text().strip().split(" ", 1)
+    return CASES / case / spoiler, text
+
+
+def run(command, log):
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=common.ROOT).returncode
+
+
+def spoiled_rtl(name, patch):
+    copy = out / name
+    shutil.rmtree(copy, ignore_errors=True)
+    (copy / "rtl").mkdir(parents=True)
+    for source in common.rtl_files():
+        shutil.copy(source, copy / "rtl")
+    if run(["patch", "-p1", "-d", str(copy), "-i", str(patch)], out / f"{name}.patch.log") != 0:
+        raise RuntimeError(f"{patch.name} does not apply to the RTL")
+    return copy / "rtl"
+
+
+# SPOILED INPUTS
+def reset_case():
+    patch, text = expected("reset_faults")
+    rtl = spoiled_rtl("reset", patch)
+    return ["python3", "checks/reset_check.py", "--rtl", str(rtl), "--out", str(out / "reset" / "run")], text
+
+
+def loop_case():
+    patch, text = expected("loop_faults")
+    rtl = spoiled_rtl("loop", patch)
+    return ["python3", "checks/loop_latency.py", "--rtl", str(rtl), "--out", str(out / "loop" / "run")], text
+
+
+def scan_case():
+    spoiler, text = expected("scan_faults")
+    folder = out / "scan"
+    folder.mkdir(parents=True, exist_ok=True)
+    found = subprocess.run(["python3", "checks/scan_flush.py", "--find-netlist"], cwd=common.ROOT,
+                           capture_output=True, text=True)
+    if found.returncode != 0:
+        raise RuntimeError("; ".join(found.stdout.strip().splitlines()) or "no netlist")
+    netlist = Path(found.stdout.strip().splitlines()[-1])
+    chains = common.ROOT / "build" / "jeddah_eq" / "scan_chains.txt"
+    broken = folder / "broken.v"
+    if run(["python3", str(spoiler), str(netlist), str(chains), str(broken)], folder / "spoil.log") != 0:
+        raise RuntimeError((folder / "spoil.log").read_text().strip())
+    return ["python3", "checks/scan_flush.py", "--netlist", str(broken), "--out", str(folder / "run")], text
+
+
+def hold_case():
+    spoiler, text = expected("hold_faults")
+    folder = out / "hold"
+    folder.mkdir(parents=True, exist_ok=True)
+    spoiled = folder / "extra_hold.odb"
+    if run([*OPENROAD, "-python", str(spoiler), args.hold_db, str(spoiled)], folder / "spoil.log") != 0:
+        raise RuntimeError(f"could not add hold cells to {args.hold_db}")
+    return [*OPENROAD, "-python", "checks/hold_share.py", str(spoiled)], text
+
+
+# DEMONSTRATIONS
+# Each check must fail on its spoiled input, and for the reason that the case expects.
+cases = {"reset": reset_case, "loop": loop_case, "scan": scan_case, "hold": hold_case}
+failed = 0
+out.mkdir(parents=True, exist_ok=True)
+for name in args.checks:
+    try:
+        command, text = cases[name]()
+    except (RuntimeError, OSError) as error:
+        print(f"checks-faults: {name} could not be spoiled: {error}")
+        failed += 1
+        continue
+    log = out / f"{name}.log"
+    status = run(command, log)
+    report = log.read_text()
+    if status == 0:
+        print(f"checks-faults: {name} check accepted its spoiled input")
+        failed += 1
+    elif text not in report:
+        print(f"checks-faults: {name} check failed without '{text}', see {log}")
+        failed += 1
+    else:
+        line = next(line for line in report.splitlines() if text in line)
+        print(f"checks-faults: {name} rejected ({line.strip()})")
+sys.exit(1 if failed else 0)

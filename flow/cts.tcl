@@ -1,0 +1,203 @@
+read_db $::env(BUILD_DIR)/3_place.odb
+source flow/setup.tcl
+read_sdc $::env(SDC_FUNC)
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would put the SRAM clock pins on a macro tree of their own, clocked well ahead of the flops.
+# They are taken off before the tree and each is hung on a copy of the nearest leaf buffer of its own net after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "cts: [$inst getName]/$pin is not connected" }
+    lappend sram_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
+# ROOT BUFFERS AT THE CLOCK PINS
+# A port driven by the SDC's buf_4 cannot drive the wire to the centre of the tree, so each clock gets a
+# root buffer beside its pin. The tree builder skips a net that already has a buffer of its own making,
+# so the root buffer is marked as a netlist cell.
+set core [$block getCoreArea]
+set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach port {clk ring_clk} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$root_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$root_master getHeight])}]
+  insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${port}_root_buffer -net_name ${port}_root
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    [$iterm getInst] setSourceType NETLIST
+  }
+}
+
+# TREES
+# Dummy loads are off because the tree builder finds no master for them with two corners loaded (CTS-0118).
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -dont_use_dummy_load
+
+# LEAVES OF THE REGISTER TREE
+# Leaves are the tree buffers below a net, before any clock gate, whose nets drive flops and no further
+# tree buffer.
+proc cts_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set flops 0
+    set branches 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[regexp {__clkbuf_} $cell]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        lappend pending $output
+        incr branches
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {dlclkp_} $cell]} {
+        incr flops
+      }
+    }
+    if {$flops && !$branches} {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} { lappend leaves [$iterm getInst] }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc cts_nearest {instances x y} {
+  set best ""
+  foreach inst $instances {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# STRAY FLOPS
+# The tree builder leaves an isolated flop on a branch net, where it is clocked early and with a slow edge.
+# Such a flop is moved to the nearest leaf below that branch.
+set strays 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set flop_pins {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__clkbuf_} $cell]} {
+      incr branches
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {dlclkp_} $cell]} {
+      lappend flop_pins $iterm
+    }
+  }
+  if {!$branches || ![llength $flop_pins]} continue
+  set leaves [cts_leaves $net]
+  if {![llength $leaves]} continue
+  foreach iterm $flop_pins {
+    lassign [$iterm getAvgXY] found x y
+    set leaf [cts_nearest $leaves $x $y]
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm X] getNet]
+    incr strays
+  }
+}
+puts "cts: $strays stray flops moved to leaves"
+
+# LEAF BUFFERS BESIDE THEIR FLOPS
+# Below a clock gate the tree builder leaves each leaf buffer at the centre of its share of the gate's area,
+# which can be hundreds of microns from the flops it drives and gives slow edges. Such a buffer is moved to
+# the middle of its flops.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $sinks] || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
+  if {[$driver getSourceType] ne "TIMING"} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) > 30000} {
+    $driver setLocation $x $y
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to their flops"
+
+# SRAM CLOCK PINS ON THE TREE
+# Each pin gets a copy of the nearest leaf buffer below its original net, driven from the same branch.
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry iterm name
+  set leaves [cts_leaves [$block findNet $name]]
+  if {![llength $leaves]} { error "cts: no leaf buffer below $name" }
+  lassign [$iterm getAvgXY] found x y
+  set leaf [cts_nearest $leaves $x $y]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$index"]
+  set pin_net [odb::dbNet_create $block "sram_clock_$index"]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm X] connect $pin_net
+  $iterm connect $pin_net
+  $buffer setSourceType TIMING
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+
+# TIMING REPAIR ON THE BUILT TREE
+# The SDC is read again so that port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 8
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+global_connect
+write_db $::env(BUILD_DIR)/4_cts.tmp.odb

@@ -1,0 +1,52 @@
+read_db $::env(BUILD_DIR)/4_cts.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PRE-ROUTE SETTINGS
+# Signals and clocks stay on met1 to met4, since met5 belongs to the chip.
+# The adjustments leave room on met1 and met2 for pin access and keep the detailed router's work short.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 8
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(BUILD_DIR)/reports/antenna_grt.rpt
+
+estimate_parasitics -global_routing
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+global_connect
+write_db $::env(BUILD_DIR)/5_1_grt.tmp.odb
+
+# GATE BEFORE DETAILED ROUTING
+# The detailed route of the full block takes about an hour, so this stage fails unless setup is nearly met.
+# Global routing has already stopped with an error if any overflow remained.
+set setup_floor [expr {[info exists ::env(GRT_SETUP_FLOOR)] ? $::env(GRT_SETUP_FLOOR) : -0.1}]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+if {$setup_slack < $setup_floor} {
+  error "route: setup slack [format %.3f $setup_slack] ns at global route is below $setup_floor ns"
+}

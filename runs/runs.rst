@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are at ss_100C_1v60 in mode func with 5% OCV and
+0.38 ns of setup uncertainty. Before the clock tree they rest on ideal clocks and placement estimates of the
+wires, and every SRAM figure rests on the typical-only SRAM view, so those figures are estimates. Cell area
+leaves out macros and tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - b4d8f1e
+     - synthesis, 3 to 5 lanes
+     -
+     -
+     -
+     -
+     -
+     - 478,185 (4 lanes)
+     - 01_first_synthesis.rst
+   * - 2
+     - b4d8f1e
+     - placement
+     - -1.516
+     - -39.9
+     -
+     -
+     -
+     - 531,808
+     - 02_placement_timing.rst
+   * - 3
+     - 04159f5
+     - placement
+     - -0.615
+     - -8.0
+     -
+     -
+     -
+     - 534,438
+     - 02_placement_timing.rst
