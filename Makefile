@@ -83,7 +83,7 @@ include checks/checks.mk
 # The flow through placement, held to its constraints in both modes and to a
 # legal, powered layout, then the constraint checks of sign-off on the placed
 # database and the checks of the sources.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci: $(BUILD_DIR)/3_place.odb check_floorplan checks-rtl
 	@mkdir -p $(BUILD_DIR)/logs

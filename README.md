@@ -1,0 +1,60 @@
+# Jeddah-EQ
+
+Jeddah-EQ is the adaptive equalizer and 4-state trellis detector of an SOQPSK-TG flight-test telemetry receiver. It takes the RHCP and LHCP diversity branches as 12-bit complex samples at two samples per bit, filters each with a 32-tap fractionally spaced equalizer (even and odd polyphase halves), sums both branches into one output per bit, and detects the bits on the two principal PAM pulses of SOQPSK-TG. The taps start blind with the constant-modulus error and switch to decision-directed normalized LMS with a variable step. Four MAC lanes each own a tap bank and a delay bank (eight `sky130_sram_1kbyte_1rw1r_32x256_8`), so one decision leaves every 20 cycles of the 79 MHz core clock (3.95 Mb/s). The block is implemented in sky130hd as one level, `jeddah_eq`.
+
+![Placed jeddah_eq](runs/layout_place.png)
+
+The picture is the placed design of run 3 (commit 04159f5 with the flow of ed13440): the two macro rows with their port-1 edges (red) facing the middle band, where the MAC groups, combiner, detector and error unit sit.
+
+## Status
+
+Revision A is not signed off. The RTL, its testbench and the flow through placement are complete at full size. Clock tree, routing, GDS and the whole sign-off run are the open work. Revision B (the hold-and-slew ECO) has not been started.
+
+| target (specification) | measured | run, commit |
+|---|---|---|
+| 79 MHz core clock, setup at ss_100C_1v60 with 5% OCV and 0.38 ns uncertainty | WNS -0.62 ns, TNS -8.0 ns at placement (ideal clocks, estimated wires; goal for this stage: about -0.63 ns) | run 3, 04159f5 |
+| one decision every 20 cycles (locked goal `bench_cycles_per_bit` at most 20) | 20 | bench run `workload`, 04159f5 |
+| eight 256x32 SRAMs (locked goal `macro_area_um2` at least 1,525,000) | 8 macros, 1,525,700 um2 | run 3 |
+| about 39,000 cells (locked planned size 78,000) | 72,694 cells, 471,171 um2 of cells (the plan's 39,000 cells were 475,000 um2) | run 3, 04159f5 |
+| 48% starting utilization, about 1.4:1 | 47.99%, 1.400 (core 2417.30 x 1727.20 um) | run 3 |
+| adaptation loop at most 12 cycles | 12 cycles on every lane | `make checks-loop`, 04159f5 |
+| no control output unknown after reset (four-state) | none | `make checks-reset`, 04159f5 |
+| scan: 8 chains on `clk`, 1 on `ring_clk` | 693 to 694 flops on `clk`, 95 on `ring_clk`, every chain flushed | `make checks-scan` on run 3 |
+| coverage 90% of lines and branches | 99.3% of lines, 99% of branches | `signoff --only coverage`, 2f0ce4f |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff --only mutants`, 2f0ce4f |
+| hold uncertainty 40 ps (A), max transition 1.5 ns (A) | in the SDC; not yet judged on a routed database | open |
+| hold buffers under 8% of cell area (B) | not measured: no routed database | open |
+| static IR drop 3% per rail | not yet judged on a routed database | open |
+| signals on met1 to met4, met5 only over the SRAMs | holds on the placed database | `make check_floorplan`, run 3 |
+
+Figures before the clock tree rest on ideal clocks and wire estimates, and every SRAM figure rests on the kit's typical-only SRAM view with a 10% derate, so they are estimates. The run table and the run records are in [runs/](runs/runs.rst).
+
+What is open, in [signoff/pending](signoff/pending) and above:
+- The clock tree, routing, GDS and a whole `signoff run` of revision A.
+- The locked planned size (78,000 cells) is twice the 39,000 cells of the requirements. It stands as the project's own row `locked_cells` in `signoff/pending`, because the sign-off size check passes against the locked figure.
+- Revision B.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; top `jeddah_eq` |
+| `tb/` | the self-checking top-level testbench (nine runs) |
+| `model/` | the bit-exact reference model, the SOQPSK-TG stimulus and the generator of `tests/cases/` |
+| `tests/cases/` | scenario vectors (generated) and the spoiled inputs of the own checks |
+| `constraints/` | SDC by mode: `func` and `shift` |
+| `flow/` | synthesis, floorplan, pins, power grid, placement, scan, clock tree, routing and GDS stages |
+| `scripts/`, `checks/` | floorplan check, layout picture, clock report, and the own checks |
+| `signoff/` | the locked limits, the sign-off configuration and the pending list |
+| `doc/` | specification, interface note, design review |
+| `runs/` | run table, run records, layout picture |
+
+## Tools
+
+The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and the sky130 SRAM macros (`$PDK_ROOT`), with the OpenROAD flow scripts' sky130hd platform LEFs (`$FLOW_HOME`).
+
+## Test command
+
+    make ci
+
+It synthesizes and places the design, checks its constraints in both modes, runs the floorplan check and the own RTL checks, `signoff run --early` on the placed database, and `signoff run --only lock,design,bench,mutants,coverage`. `.ci/run` calls it on a clean checkout. `make signoff` builds everything to GDS and runs the whole sign-off and the own checks. `build/` holds every result and is never committed.
