@@ -49,3 +49,13 @@ leaves out macros and tap cells.
      -
      - 534,438
      - 02_placement_timing.rst
+   * - 4
+     - b10abe2
+     - placement, clean checkout (``make ci``)
+     - -0.52
+     - -4.05
+     -
+     -
+     -
+     - 528,044
+     - 03_bench_coverage_mutants.rst

@@ -4,7 +4,7 @@ Jeddah-EQ is the adaptive equalizer and 4-state trellis detector of an SOQPSK-TG
 
 ![Placed jeddah_eq](runs/layout_place.png)
 
-The picture is the placed design of run 3 (commit 04159f5 with the flow of ed13440): the two macro rows with their port-1 edges (red) facing the middle band, where the MAC groups, combiner, detector and error unit sit.
+The picture is the placed design of run 4 (`make ci` on a clean checkout of b10abe2): the two macro rows with their port-1 edges (red) facing the middle band, where the MAC groups, combiner, detector and error unit sit. Blue marks plain cells and orange flops.
 
 ## Status
 
@@ -12,20 +12,20 @@ Revision A is not signed off. The RTL, its testbench and the flow through placem
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| 79 MHz core clock, setup at ss_100C_1v60 with 5% OCV and 0.38 ns uncertainty | WNS -0.62 ns, TNS -8.0 ns at placement (ideal clocks, estimated wires; goal for this stage: about -0.63 ns) | run 3, 04159f5 |
-| one decision every 20 cycles (locked goal `bench_cycles_per_bit` at most 20) | 20 | bench run `workload`, 04159f5 |
-| eight 256x32 SRAMs (locked goal `macro_area_um2` at least 1,525,000) | 8 macros, 1,525,700 um2 | run 3 |
-| about 39,000 cells (locked planned size 78,000) | 72,694 cells, 471,171 um2 of cells (the plan's 39,000 cells were 475,000 um2) | run 3, 04159f5 |
-| 48% starting utilization, about 1.4:1 | 47.99%, 1.400 (core 2417.30 x 1727.20 um) | run 3 |
-| adaptation loop at most 12 cycles | 12 cycles on every lane | `make checks-loop`, 04159f5 |
-| no control output unknown after reset (four-state) | none | `make checks-reset`, 04159f5 |
-| scan: 8 chains on `clk`, 1 on `ring_clk` | 693 to 694 flops on `clk`, 95 on `ring_clk`, every chain flushed | `make checks-scan` on run 3 |
-| coverage 90% of lines and branches | 99.3% of lines, 99% of branches | `signoff --only coverage`, 2f0ce4f |
-| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff --only mutants`, 2f0ce4f |
+| 79 MHz core clock, setup at ss_100C_1v60 with 5% OCV and 0.38 ns uncertainty | WNS -0.52 ns, TNS -4.05 ns at placement (ideal clocks, estimated wires; goal for this stage: about -0.63 ns) | run 4, b10abe2 |
+| one decision every 20 cycles (locked goal `bench_cycles_per_bit` at most 20) | 20 | bench run `workload`, `make ci` on b10abe2 |
+| eight 256x32 SRAMs (locked goal `macro_area_um2` at least 1,525,000) | 8 macros, 1,525,700 um2 | run 4 |
+| about 39,000 cells (locked planned size 78,000) | 72,694 cells after synthesis, 471,171 um2 (the plan's 39,000 cells were 475,000 um2); 74,754 cells and 528,044 um2 placed, taps aside | run 4, b10abe2 |
+| 48% starting utilization, about 1.4:1 | 47.98%, 1.400 (core 2413.62 x 1724.48 um, die 2433.86 x 1746.24 um) | run 4 |
+| adaptation loop at most 12 cycles | 12 cycles on every lane | `make checks-loop` in `make ci`, b10abe2 |
+| no control output unknown after reset (four-state) | none | `make checks-reset` in `make ci`, b10abe2 |
+| scan: 8 chains on `clk`, 1 on `ring_clk` | 694 to 695 flops on `clk`, 95 on `ring_clk`, every chain flushed in shift mode | `make checks-scan` on run 4 |
+| coverage 90% of lines and branches | 99.8% of lines, 99.5% of branches | `make ci`, b10abe2 ([record](runs/03_bench_coverage_mutants.rst)) |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20; three survivors listed | `make ci`, b10abe2 |
 | hold uncertainty 40 ps (A), max transition 1.5 ns (A) | in the SDC; not yet judged on a routed database | open |
 | hold buffers under 8% of cell area (B) | not measured: no routed database | open |
 | static IR drop 3% per rail | not yet judged on a routed database | open |
-| signals on met1 to met4, met5 only over the SRAMs | holds on the placed database | `make check_floorplan`, run 3 |
+| signals on met1 to met4, met5 only over the SRAMs | holds on the placed database | `make check_floorplan`, run 4 |
 
 Figures before the clock tree rest on ideal clocks and wire estimates, and every SRAM figure rests on the kit's typical-only SRAM view with a 10% derate, so they are estimates. The run table and the run records are in [runs/](runs/runs.rst).
 
