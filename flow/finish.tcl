@@ -38,7 +38,7 @@ while {[gets $def line] >= 0} {
   if {[regexp {^NETS } $line]} { set in_nets 1 }
   if {[regexp {^END NETS} $line]} { set in_nets 0 }
   if {[regexp {^\s*- (\S+)} $line match name]} { set net $name }
-  if {$in_nets && [regexp {\m(met5|via4)} $line]} { lappend offenders $net }
+  if {$in_nets && [regexp {\m(met5|via4\w*|M4M5\w*)\M} $line]} { lappend offenders $net }
 }
 close $def
 if {[llength $offenders]} {

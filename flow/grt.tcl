@@ -9,10 +9,10 @@ set block [ord::get_db_block]
 # Signals and clocks stay on met1 to met4, since met5 belongs to the chip.
 # The adjustments leave room on met1 and met2 for pin access and keep the detailed router's work short.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # GLOBAL ROUTE

@@ -26,6 +26,7 @@ $(STAMPS)/pdn.sum: FORCE | $(BUILD_DIR)/2_1_floorplan.odb
 	$(call digest,$(BUILD_DIR)/2_1_floorplan.odb flow/pdn.tcl flow/setup.tcl)
 
 $(BUILD_DIR)/2_2_pdn.odb: $(STAMPS)/pdn.sum
+	@mkdir -p $(BUILD_DIR)/logs
 	$(OPENROAD) flow/pdn.tcl > $(BUILD_DIR)/logs/2_2_pdn.log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/2_2_pdn.log >&2; exit 1; }
 	mv -f $(BUILD_DIR)/2_2_pdn.tmp.odb $@
 
@@ -34,7 +35,7 @@ $(STAMPS)/place.sum: FORCE | $(BUILD_DIR)/2_2_pdn.odb
 	$(call digest,$(BUILD_DIR)/2_2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/setup.tcl $(SDC_FUNC),$(PLACE_DENSITY))
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sum
-	@mkdir -p $(BUILD_DIR)/reports
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(OPENROAD) flow/place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/3_place.log >&2; exit 1; }
 	@grep '^place:' $(BUILD_DIR)/logs/3_place.log
 	mv -f $(BUILD_DIR)/3_place.tmp.odb $@

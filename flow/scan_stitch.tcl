@@ -1,6 +1,3 @@
-# Sourced in the placement session after global placement, before timing repair and legalization.
-# scan_replace has left SCD and SCE open on every scan flop.
-
 set scan_chains_clk 8                   ;# chains 0 to 7 on clk, chain 8 on ring_clk
 set scan_chain_file [file join $::env(BUILD_DIR) scan_chains.txt]
 
@@ -33,6 +30,7 @@ proc scan_clock_source {iterm} {
   return {}
 }
 
+# UNREAD NETS
 # Removes a net that nothing reads, and the cells that only drive such nets.
 proc scan_remove_dead {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} return
@@ -250,6 +248,7 @@ foreach port [lsort -integer -index 0 $ports] group $groups {
 dict set chains $scan_chains_clk [scan_units [dict get $flops ring_clk]]
 
 # STITCH
+# scan_replace leaves SCD and SCE open on every scan flop.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set report [open $scan_chain_file w]

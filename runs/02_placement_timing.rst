@@ -90,11 +90,21 @@ from clock to Q, and tentative_bits[2] reaches the error unit at 1.38 ns. These 
 problems of the kind that timing repair after the clock tree takes up, not logic depth. WNS is within the
 goal of about -0.63 ns at placement.
 
+Checks on the placed database
+-----------------------------
+
+On the second placement, flow/ci_checks.tcl passed in both modes (every SDC name matches, check_setup
+is clean, eight legal macros, every supply pin connected) and ``signoff run --early`` passed lock,
+exceptions, constrained, sdc and the tap rule. ``signoff run --only crossings`` on the same database passed
+7 of 7 items once the core reset's entry into the ring domain was listed as a reset crossing.
+
 Open
 ----
 
-- The placement stage of the second run wrote its database and then exited with status 1, so make did not
-  move it into place. The figures above come from the database that it wrote.
+- Two runs of the placement stage on this netlist wrote the same database and then exited with status 1,
+  so make did not move it into place. The stage sends its output to /dev/null, so the cause was not seen.
+  A later run, after changes to the placement script, exited cleanly with WNS -0.52 ns. The figures above
+  come from the database that the first two wrote.
 - Hold is not judged at placement, since the clocks are ideal.
 - The 772 buffers that repair_design added in the first placement had no supply connection, which
   flow/ci_checks.tcl reported. The placement script now connects them.
