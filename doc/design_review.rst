@@ -36,12 +36,12 @@ The plan was reviewed against the requirements before any design work, by review
      - high
      - ``addr0``, ``addr1`` and ``wmask0`` of the SRAM have a 40 ps max transition in the Liberty that no cell meets at SS, so the flow's repair loops on 160 pins.
      - The pins are listed under ``[[timing.macro_pin]]`` and held to the SDC's transition limit. The flow reads a run-time copy of the view without the 40 ps limit.
-     - First placement run (``runs/``): no repair loop on these pins. Sign-off's electrical check on the routed database.
+     - Run 4 (placement of a clean checkout): repair_design runs once with no RSZ-0090 on these pins. Sign-off's electrical check on the routed database is still to come.
    * - R6
      - medium
      - Only ``addr1[0]``, ``clk1`` and ``dout1`` are on the SRAM's top edge. Flops beside ``addr1[1:7]`` at the port-0 end sit on another clock branch than ``clk1``, and the bank gap carries about 70 wires, not 32.
      - Address and select flops sit beside their port's clock pin, and ``addr1[1:7]`` runs down the gap with a full cycle. The gap budget counts 70 wires.
-     - Placement and global route runs (``runs/``): overflow in the bank gaps, and hold at FF on the SRAM address pins in the sign-off timing report.
+     - Open. Run 5 shows global-route overflow at the port-1 edge of lane 1's tap bank, and the placement does not yet keep the port registers and capture flops beside their pins. Hold at FF on the SRAM address pins needs the routed sign-off report.
    * - R7
      - medium
      - At L = 5 the 48% outline is 2,636 um wide, and a row of five macros needs at least 2,639 um.

@@ -59,3 +59,13 @@ leaves out macros and tap cells.
      -
      - 528,044
      - 03_bench_coverage_mutants.rst
+   * - 5
+     - b4d8f1e
+     - clock tree and global route, trials
+     - -0.02
+     -
+     - +0.1 margin
+     - 2 to 34
+     -
+     -
+     - 04_clock_tree_global_route.rst

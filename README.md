@@ -8,7 +8,9 @@ The picture is the placed design of run 4 (`make ci` on a clean checkout of b10a
 
 ## Status
 
-Revision A is not signed off. The RTL, its testbench and the flow through placement are complete at full size. Clock tree, routing, GDS and the whole sign-off run are the open work. Revision B (the hold-and-slew ECO) has not been started.
+Revision A is not signed off. The RTL, its testbench and the flow through placement are complete at full size, and CI runs them from a clean checkout. The clock-tree and global-route stages exist and have been tried on an earlier placement (run 5), but global route still overflows at one SRAM edge, so no detailed route, GDS or whole sign-off run exists yet. The RTL is not frozen. Revision B (the hold-and-slew ECO) has not been started.
+
+The figures below come from commit b10abe2 unless a row names another.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -30,8 +32,12 @@ Revision A is not signed off. The RTL, its testbench and the flow through placem
 Figures before the clock tree rest on ideal clocks and wire estimates, and every SRAM figure rests on the kit's typical-only SRAM view with a 10% derate, so they are estimates. The run table and the run records are in [runs/](runs/runs.rst).
 
 What is open, in [signoff/pending](signoff/pending) and above:
-- The clock tree, routing, GDS and a whole `signoff run` of revision A.
+- Detailed routing, GDS and a whole `signoff run` of revision A. Global route after the clock tree overflows in one row of routing tiles over lane 1's tap-bank edge ([run 5](runs/04_clock_tree_global_route.rst)).
+- Review finding R6: the SRAM port registers and read-data capture flops are not yet kept beside their pins by the placement.
+- Clock skew at ss was 0.78 ns in the trial tree, and hold and slew have only been judged by the flow's own repair.
 - The locked planned size (78,000 cells) is twice the 39,000 cells of the requirements. It stands as the project's own row `locked_cells` in `signoff/pending`, because the sign-off size check passes against the locked figure.
+- Three mutants survive; they are listed with their reasons in [the bench record](runs/03_bench_coverage_mutants.rst).
+- RTL freeze and the die outline at freeze.
 - Revision B.
 
 ## Layout of the repository
