@@ -196,7 +196,7 @@ module jeddah_eq_tb;
   int            handshake_count;        // commands executed since both handshake ends were last reset
   bit            handshake_count_known;
 
-  // SMALL HELPERS
+  // UTILITY FUNCTIONS
   // Decision mismatches and other mismatches are printed up to their own limits, so that a
   // broken stream does not hide a ring or register fault.
   int decision_errors;
