@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and nine faults were shown with a failing case. The table keeps each finding, its fix as it stands in the specification, and the bench run or flow run that covers it. Bench runs are the ``+test=`` names of ``tb/jeddah_eq_tb.sv``. Flow runs are recorded under ``runs/``.
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and nine faults were shown with a failing case. A second review of the plan added R10 to R14. The table keeps each finding, its fix as it stands in the specification, and the bench run or flow run that covers it. Bench runs are the ``+test=`` names of ``tb/jeddah_eq_tb.sv``. Flow runs are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ The plan was reviewed against the requirements before any design work, by review
    * - R1
      - high
      - The ring's request toggle and the core's last-seen copy were each reset by one domain only. A ring reset alone after an odd number of commands flips the toggle, and the core executes a stale frame. A core reset alone replays the last command, and a command loaded while ``rst_n`` is held runs later although it was reported as no-response.
-     - Both ends of the handshake are reset by either reset, through each domain's own reset synchronizer. The core copies the frame when it accepts it. No-response comes from the synchronized core-not-ready status.
+     - Both ends of the handshake return to zero after either reset. Each side clears its own end while the other side's synchronized level shows that side in reset (R11). The core copies the frame when it accepts it. No-response comes from the synchronized core-not-ready status.
      - ``core_reset`` and ``ring_reset``: each reset alone in mid-traffic and mid-transfer, after an odd and an even number of commands, a load while ``rst_n`` is held, and an access in the first cycle after each reset ends, with register read-back for lost or extra writes.
    * - R2
      - high
@@ -57,3 +57,28 @@ The plan was reviewed against the requirements before any design work, by review
      - Revision B tightened hold uncertainty with one named clock entry, so ``ring_clk`` would have been signed off at 40 ps.
      - Revision B's configuration uses a clock entry of name ``*`` with modes ``func`` and ``shift``, and its SDC sets 60 ps on both clocks.
      - Revision B's sign-off run (not yet built).
+   * - R10
+     - high
+     - With ``RUN`` clear or the sink empty, a ring read of a tap waited for the filter's port-1 read of that tap, which never came. The handshake holds one command, so the host could not send the write that ends the halt, and register access stayed dead.
+     - The RTL already reads port 1 directly when no fetch and no update write is due, with the MAC group's clock enabled for the capture. A fetch of the same tap that comes first is captured instead. The interface now says that a tap read completes in every state, within the 12 ring periods of every command.
+     - ``idle_tap_read``: tap reads while halted and while starved of samples, against the taps as stored.
+   * - R11
+     - high
+     - A ring reset alone cleared the core's last-seen toggle and the request synchronizer asynchronously and with skew, so their compare could pulse at a ``clk`` edge. The unreset frame copy then reloaded from a frame that the same reset was clearing, after the sequencer had accepted a tap write from it. A core reset alone did the same to the ring's response compare, so the host could read a done frame with wrong data.
+     - No flop is cleared by the other domain's reset. Each side sees that reset as a synchronized level (``STATUS.READY``, the ring's released reset), clears its own end on its own clock, and acts on a toggle edge one cycle after it appears, only while the level is still high. The command frame and the response hold have no reset.
+     - ``ring_reset`` and ``core_reset``: each reset alone after odd and even command counts and during a tap access. Zero-delay simulation cannot show reset skew, so the case is closed by structure: no ``eq_ring`` flop has the other domain's reset.
+   * - R12
+     - medium
+     - The tap-write flops sat in the update group. Closing its gate at a freeze could leave port 0 selected on tap 15 while port 1 read it, or leave an update pending that later overwrote a host value.
+     - Not so in the RTL. Every tap bank port register runs on the lane clock, the gate follows the update stages, and host and start-value tap writes wait for the 6-cycle update tail. The specification and the interface now state this.
+     - ``freeze``: writes to the first, a middle and the last tap right after a freeze, with read-back and later outputs against the model. The assertion in ``eq_sram`` fails on a same-address read and write in every run.
+   * - R13
+     - medium
+     - A load during the init pass, or just after it, could be reported as no-response from the ring's stale copy of READY while its toggle still reached the core and ran, so the host repeated it.
+     - The ring already passes a command only while its copy of READY is high and otherwise answers no-response with the toggle unchanged. The core side also ignores toggle edges while its own READY is low.
+     - ``core_reset``: loads while ``rst_n`` is held, during the init pass and in the first ring cycle after release, with register read-back for lost or extra writes.
+   * - R14
+     - high
+     - A core reset between the two halves of a bit left the front end holding the odd half, which the sink took as the even half of bit 0. Every later bit joined the odd half of one bit to the even half of the next, and neither the constant-modulus error nor the detector shows it.
+     - The interface makes ``rst_n`` the reset of the sample stream for the front end. It drops a held beat and resumes with an even half. The reference model counts beats from an even half after every reset.
+     - ``core_reset``: a core reset between the two halves of a bit, with the source restarted at an even beat and the decisions after it against the model.

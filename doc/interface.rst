@@ -127,8 +127,10 @@ Sample stream
 
 Each beat on the sink is one sample time (half a bit) of both branches. Beats alternate between the even and the odd polyphase half of a bit. The first beat accepted after a core reset is the even half of bit 0, and the count continues from there for as long as ``rst_n`` stays high. A restart command does not change the phase.
 
+The stream carries no phase marker, so the front end must see ``rst_n`` and treat it as the reset of the stream. When ``rst_n`` falls, the front end drops the beat that it offers or holds, even an odd half whose even half was accepted. After ``rst_n`` rises, the first beat that it offers is the even half of a bit. A front end that kept an odd half across a core reset would pair the odd half of every bit with the even half of the next one for good, and neither the constant-modulus error nor the detector would show it.
+
 - A beat is accepted in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
-- ``s_axis_tready`` is low while the core is in reset, during the init pass that follows, and until the taps have been initialized after ``RUN`` is first set. Beats offered then are not accepted and are not lost, since the source must hold them.
+- ``s_axis_tready`` is low while the core is in reset, during the init pass that follows, and until the taps have been initialized after ``RUN`` is first set. Beats offered after ``rst_n`` rises are not lost while ``s_axis_tready`` is low, since the source holds them.
 - The sink holds four beats. Once a full bit is buffered the sequencer starts a slot for it, if ``RUN`` is set and the decision FIFO has room.
 - ``s_axis_tready`` falls when the sink is full. This happens when the source runs faster than one bit per slot, while ``RUN`` is clear, and when the decision stream is stalled.
 
@@ -225,7 +227,7 @@ A no-operation command returns a frame of zeros with ``done`` set. Before the fi
 Ring timing
 ~~~~~~~~~~~
 
-- A command crosses into the core domain as a held frame qualified by a synchronized toggle, and its response crosses back the same way. A register command completes within 12 ring clock periods of its load. A tap read can wait one more slot (specification, tap access).
+- A command crosses into the core domain as a held frame qualified by a synchronized toggle, and its response crosses back the same way. Every command, tap accesses included, completes within 12 ring clock periods of its load, whether slots run or not.
 - The host must leave at least 16 ring clock periods between loads. Full frames (48 shifts) meet this by a wide margin.
 - A load that finds the previous command still in the core drops its own frame and captures a response with ``busy`` set. The earlier command still completes, and its response is captured at the next load.
 - When ``STATUS.READY`` is low (core reset or init pass), the ring does not pass the command to the core. The response captured at the next load has ``no_response`` set. Such a command is never executed later.
@@ -357,7 +359,8 @@ Tap access
 
 Taps are addressed by their global index t = 32b + 16p + k, with branch b (0 RHCP, 1 LHCP), phase p (0 even, 1 odd) and k from 0 to 15.
 
-- A read of ``TAP_DATA`` while slots run returns the value that the filter reads for tap t in the next slot, before that slot's update. While no slot runs, it returns the tap as stored.
+- A read of ``TAP_DATA`` completes in every state. While slots run it returns the value that the filter reads for tap t in the next slot, before that slot's update. While no slot runs (``RUN`` clear, the sink empty, or the decision stream stalled), the tap bank is read directly once any update write still in flight has landed, and the tap is returned as stored.
+- The update writes of the last slot that adapts land within 6 cycles after that slot ends, whether or not another slot follows. Tap writes from the ring and the start-value writes of a tap initialization wait for them.
 - A write of ``TAP_DATA`` is carried out only while ``FREEZE`` is set or ``RUN`` is clear. It lands in a cycle in which the filter does not read that tap, after any update write still in flight. The first slot that starts after the command completes uses the new value.
 - A write of ``TAP_DATA`` while the taps adapt (``RUN`` set and ``FREEZE`` clear) is refused. Nothing is written, the response has ``error`` set, and ``STATUS.TAP_REFUSED`` is set.
 
@@ -383,6 +386,14 @@ Where requests meet
      - the taps are initialized and the block then stays halted
    * - ring load while ``rst_n`` is held or during the init pass
      - ``no_response``; the command is never executed
+   * - ring load just after ``rst_n`` falls, while the ring's copy of ``STATUS.READY`` is still high
+     - ``no_response``; the command is never executed
+   * - ring tap read while no slot runs
+     - read directly from the tap bank after any update write in flight; completes within the ring timing above
+   * - ``ring_rst_n`` while a command is in the core
+     - the command runs at most once and its response is lost
+   * - ``rst_n`` while a command's answer is on its way to the ring
+     - either ``done`` with the command's own data or ``no_response``
    * - two loads closer than the command's completion
      - the second frame is dropped with ``busy``; the first completes once
    * - ``m_axis_tready`` low against a slot that would produce a beat
@@ -400,13 +411,15 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - What it does
      - First cycles after release
    * - ``rst_n`` alone
-     - Resets every register, the sequencer, the FIFOs, the detector and the error unit. The decision FIFO is emptied and the sample sink drops its beats. Delay bank contents are then cleared by the init pass, and taps are written when ``RUN`` is set. The ring keeps shifting. A command in flight completes with ``no_response`` and is never executed later.
+     - Resets every register, the sequencer, the FIFOs, the detector and the error unit. The decision FIFO is emptied and the sample sink drops its beats, and the front end restarts at an even beat (sample stream above). Delay bank contents are then cleared by the init pass, and taps are written when ``RUN`` is set. The ring keeps shifting. A command still in the core completes with ``no_response`` and is never executed later.
      - The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. The init pass then writes all 256 words of every delay bank, and ``STATUS.READY`` rises when it ends. Until then ``s_axis_tready`` is low and ring commands get ``no_response``.
    * - ``ring_rst_n`` alone
-     - Clears the ring shift register, the command and response registers and both ends of the command handshake. Registers and the data path run on.
+     - Clears the ring shift register and the response flags. The held command frame keeps its contents. The core side clears its end of the command handshake within four ``clk`` cycles and drops the response to a command still in the core. Registers and the data path run on.
      - The ring leaves reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Bits presented at those two edges are not shifted in, and ``ring_dout`` is low until the register has shifted. The first load after that returns a zero response.
 
-Both ends of the command handshake are reset by either reset, through each domain's own synchronizer. A command whose load comes within 12 ring clock periods before a ring reset is executed at most once, and its response is lost. No reset makes a command run twice or run after it was reported as ``no_response``.
+Neither reset clears anything in the other clock domain. The ring side sees a core reset through its synchronized copy of ``STATUS.READY``, and the core side sees a ring reset through a synchronized copy of the ring's released reset. Each side clears its own end of the command handshake while that copy is low. Both clocks must therefore run while either reset is asserted, and ``ring_clk`` must run until ``STATUS.READY`` is high again.
+
+A command whose load comes within 12 ring clock periods before a ring reset is executed at most once, and its response is lost. A command whose answer is on its way to the ring when ``rst_n`` falls is reported either as done, with its own data, or as ``no_response``, and in both cases the reset undoes what it did. No reset makes a command run twice, run in part, or run after it was reported as ``no_response``.
 
 Scan
 ----

@@ -373,9 +373,13 @@ Clocks and resets
 - ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through ``eq_reset_sync`` in their own domains. ``test_mode`` bypasses the synchronizers and opens every clock gate.
 - A core reset clears the detector's metrics, survivors, history and reliability line, the error unit's y history, error power, P, step, mode and lock, and the gain. Delay-bank contents are cleared by the init pass, and the taps are written when ``RUN`` is first set.
 - Clock gates sit on the lane MAC groups, the lane update groups and every detector stage. The lane repeater, landing register and error queue and the whole error unit run on the ungated clock, so no error is lost to an idle slot, a halt or a freeze.
-- The update group's gate opens in exactly the cycles in which its stages load, including the first update after a halt or a freeze. The plan opened it one slot ahead of that update. That margin is not needed, because the error that the update uses waits in the queue on the ungated clock.
-- Ring commands cross as a held 48-bit frame qualified by a synchronized toggle. Both ends of the handshake are reset by either reset.
+- The update group's gate opens in exactly the cycles in which its stages load, including the first update after a halt or a freeze. The plan opened it one slot ahead of that update. That margin is not needed, because the error that the update uses waits in the queue on the ungated clock. The tap bank's port registers are not in the group, so the last update write of a slot lands, and port 0 is deselected, whether or not the gate has closed.
+- Ring commands cross as a held 48-bit frame qualified by a synchronized toggle, and responses cross back the same way.
 - Scan: every flop except synchronizer stages is a scan flop, eight chains on ``clk`` and one on ``ring_clk``. Shift runs both clocks at 20 MHz.
+
+Neither reset clears a flop of the other domain, and no flop loads on a compare of flops that the other domain's reset clears. Each side sees the other side's reset as a level through ``eq_sync`` (``STATUS.READY`` on the ring side, a copy of the ring's released reset on the core side). While that level is low, each side clears its own end of the handshake on its own clock.
+
+A reset moves a toggle and the level that announces it within a few nanoseconds of each other, so the level's synchronized copy falls at most one cycle after a false toggle edge appears. Each side therefore acts on an edge one cycle after it appears, and only while the level is still high. The command frame and the response hold have no reset. The core copies a frame within five ``clk`` periods of its toggle, before the next ring edge could reload it. READY stays low for the 256-cycle init pass and the ring's level for at least two ring periods, so even a short pulse on either reset port is seen on the other side.
 
 Power
 -----

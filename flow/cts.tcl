@@ -120,42 +120,70 @@ foreach net [$block getNets] {
 puts "cts: $strays stray flops moved to leaves"
 
 # LEAF BUFFERS BESIDE THEIR FLOPS
-# Below a clock gate the tree builder leaves each leaf buffer at the centre of its share of the gate's area,
-# which can be hundreds of microns from the flops it drives and gives slow edges. Such a buffer is moved to
-# the middle of its flops.
-set moved 0
+# The tree builder leaves a leaf buffer at the centre of its share of the area rather than of its flops, and
+# some leaves serve flops or clock gates far apart, which gives slow edges. A leaf whose pins spread over more
+# than 100 um (half perimeter) is split in two at the median of its longer side, the new half driven by a copy
+# of the buffer from the same branch, until no leaf spreads that far. Each leaf buffer then moves to the middle
+# of its pins.
+proc cts_leaf_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} { return {} }
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $x $y $iterm]
+  }
+  return $pins
+}
+
+set pending {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
-      set sinks {}
-      break
-    } else {
-      lappend sinks $iterm
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} continue
+  if {[[$driver getInst] getSourceType] ne "TIMING"} continue
+  if {[llength [cts_leaf_pins $net]]} { lappend pending $net }
+}
+set splits 0
+set moved 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set pins [cts_leaf_pins $net]
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set leaf [[$net getFirstOutput] getInst]
+  if {$width + $height > 100000 && [llength $pins] > 1} {
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $pins]
+    set half [expr {[llength $sorted] / 2}]
+    set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_split_$splits"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split_$splits"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    $copy setSourceType TIMING
+    $copy setLocation {*}[$leaf getLocation]
+    $copy setPlacementStatus PLACED
+    foreach pin [lrange $sorted $half end] {
+      set iterm [lindex $pin 2]
+      $iterm disconnect
+      $iterm connect $copy_net
     }
+    lappend pending $net $copy_net
+    incr splits
+    continue
   }
-  if {$driver eq "" || ![llength $sinks] || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
-  if {[$driver getSourceType] ne "TIMING"} continue
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $sinks]}]
-  set y [expr {$sum_y / [llength $sinks]}]
-  lassign [$driver getLocation] driver_x driver_y
-  if {abs($driver_x - $x) + abs($driver_y - $y) > 30000} {
-    $driver setLocation $x $y
+  set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  if {abs($leaf_x - $x) + abs($leaf_y - $y) > 30000} {
+    $leaf setLocation $x $y
     incr moved
   }
 }
-puts "cts: $moved leaf buffers moved to their flops"
+puts "cts: $splits leaves split, $moved leaf buffers moved to their pins"
 
 # SRAM CLOCK PINS ON THE TREE
 # Each pin gets a copy of the nearest leaf buffer below its original net, driven from the same branch.
@@ -177,6 +205,59 @@ foreach entry $sram_clocks {
   $buffer setPlacementStatus PLACED
   incr index
 }
+
+# CLOCK GATE BALANCE
+# The tree builder balances the clock gates against the register tree only as a group, so a small gated group
+# comes out up to 0.6 ns early at ss. Each early gate gets buffers at its clock pin, one a round, until the mean
+# arrival of its flops is within 0.1 ns of the mean of the flops behind no gate.
+proc cts_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {dlclkp_} [[$inst getMaster] getName]]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set sinks {}
+foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
+  if {[get_property $pin direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[regexp {dlclkp_} [[[$iterm getInst] getMaster] getName]]} continue
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} continue
+  lappend sinks [list $pin [cts_gate_of $iterm]]
+}
+set balance_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  set free {}
+  set gated [dict create]
+  foreach sink $sinks {
+    lassign $sink pin gate
+    set arrival [get_property $pin arrival_max_rise]
+    if {$gate eq ""} { lappend free $arrival } else { dict lappend gated $gate $arrival }
+  }
+  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set inserted 0
+  dict for {gate arrivals} $gated {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$target - $mean < 0.1e-9} continue
+    lassign [$gate getLocation] x y
+    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gate_balance -net_name gate_balance
+    incr inserted
+  }
+  if {!$inserted} break
+  incr balance_buffers $inserted
+  estimate_parasitics -placement
+}
+puts "cts: $balance_buffers buffers put ahead of early clock gates"
 
 # TIMING REPAIR ON THE BUILT TREE
 # The SDC is read again so that port delays count from the registers' mean clock arrival.

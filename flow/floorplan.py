@@ -1,19 +1,19 @@
-import math
 import os
 import re
 
 import odb
 from openroad import Design, Tech
 
-UTILIZATION = 0.48
-ASPECT = 1.4
+CORE_WIDTH = 2413.16             # fixed at RTL freeze, see the specification's floorplan section
+CORE_HEIGHT = 1724.48
 CORE_MARGIN = 10.0              # die edge to core edge, um
 OUTER_CHANNEL = 100.0           # core edge to the outer edge of a macro row, um
 CHANNEL_MIN = 60.0
 CHANNEL_MAX = 120.0
 HALO = 5.0                      # placement keep-out around each macro, um
 GCELL = 6.9                     # global routing tile, 15 met2 pitches
-PORT1_EDGE_OFFSET = 0.8         # port-1 edge past a tile line, um
+PORT1_EDGE_OFFSET = 0.3         # port-1 edge past a tile line, um
+ROW_SEARCH = 15                 # macro row positions tried on each side of the target, in rows
 PIN_PITCH_TRACKS = 4
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
@@ -56,7 +56,7 @@ if sorted(macros) != [(lane, bank) for lane in range(lanes) for bank in ("delay"
 if not 3 <= lanes <= 4:
     raise SystemExit(f"floorplan: {lanes} lanes; the two-row plan serves 3 and 4")
 
-# CORE FROM CELL AREA
+# CELL AREA
 cell_area = 0.0
 macro_area = 0.0
 for inst in block.getInsts():
@@ -67,24 +67,28 @@ for inst in block.getInsts():
     else:
         cell_area += area
 
-core_area = (cell_area + macro_area) / UTILIZATION
-core_width = snap(math.sqrt(core_area * ASPECT), site_width)
-core_height = snap(core_area / core_width, row_height)
+# OUTLINE
+# The core was sized at RTL freeze from the synthesized cell area (470,744 um2) and the eight macros, at 48%
+# starting utilization and 1.4:1. It no longer follows the netlist.
+core_width = CORE_WIDTH
+core_height = CORE_HEIGHT
 core_x = snap(CORE_MARGIN, site_width)
 core_y = snap(CORE_MARGIN, row_height)
 die_width = core_x * 2 + core_width
 die_height = core_y * 2 + core_height
 
 # MACRO ROW HEIGHTS
-# A routing tile that holds a row of SRAM pins must stay mostly free, so each row's port-1 edge is placed just
-# past a tile line (multiples of 6.9 um from the die origin), on the row nearest to its target.
+# The global router leaves next to no vertical capacity in a routing tile that a macro edge enters by more
+# than about half a micron, and the port-1 data pins must leave through that tile. Each row's port-1 edge is
+# therefore placed just past a tile line (multiples of 6.9 um from the die origin), so that the pins sit in
+# the macro's own tiles and the next tile is free.
 macro_master = macros[(0, "tap")].getMaster()
 macro_width = macro_master.getWidth() / dbu
 macro_height = macro_master.getHeight() / dbu
 
 
 def row_y(target, port1_edge_above):
-    candidates = [snap(target - core_y, row_height) + core_y + step * row_height for step in range(-5, 6)]
+    candidates = [snap(target - core_y, row_height) + core_y + step * row_height for step in range(-ROW_SEARCH, ROW_SEARCH + 1)]
 
     def cost(y):
         edge = y + macro_height if port1_edge_above else y

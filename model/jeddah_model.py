@@ -193,6 +193,7 @@ class JeddahModel:
 
     # RESET AND REGISTERS
     def reset(self):
+        """Core reset. The next beat is the even half of bit 0, so a source that held an odd half drops it."""
         self.regs = dict(RESET_VALUE)
         self.taps_i = np.zeros(TAPS, dtype=np.int64)
         self.taps_q = np.zeros(TAPS, dtype=np.int64)
@@ -317,7 +318,10 @@ class JeddahModel:
         return xi, xq
 
     def run_slot(self, beat_even, beat_odd):
-        """One slot for the bit made of two beats. Returns the 8-bit decision beat."""
+        """One slot for bit n, made of beats 2n (even half) and 2n + 1 (odd half) counted from the last reset.
+
+        Returns the 8-bit decision beat.
+        """
         ctrl = self.regs[CTRL]
         assert ctrl & 1 and self.initialized, "slot without RUN"
         freeze = (ctrl >> 1) & 1

@@ -21,14 +21,10 @@ module eq_ring (
   input  logic [31:0] response_data
 );
 
-  // RESETS
-  // The handshake flops at both ends are reset by either reset, so neither end sees a toggle edge
-  // that the other did not make. Each domain releases them through its own synchronizers.
+  // RING RESET
+  // Neither reset reaches a flop of the other domain. Each side sees the other's reset as a
+  // synchronized level and clears its own end of the handshake on its own clock.
   logic ring_reset_n;
-  logic core_reset_ring_n;
-  logic ring_handshake_reset_n;
-  logic ring_reset_core_n;
-  logic core_handshake_reset_n;
 
   eq_reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
@@ -36,23 +32,6 @@ module eq_ring (
     .test_mode (test_mode),
     .rst_n_out (ring_reset_n)
   );
-
-  eq_reset_sync u_core_reset_ring_sync (
-    .clk       (ring_clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_reset_ring_n)
-  );
-
-  eq_reset_sync u_ring_reset_core_sync (
-    .clk       (clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_reset_core_n)
-  );
-
-  assign ring_handshake_reset_n = ring_reset_n && core_reset_ring_n;
-  assign core_handshake_reset_n = rst_n && ring_reset_core_n;
 
   // RING SIDE
   logic [47:0] shift_register;
@@ -65,13 +44,18 @@ module eq_ring (
   logic        request_toggle;
   logic        response_seen;
   logic        response_synced;
+  logic        response_arrived_q;
   logic        ready_synced;
+  logic        ring_running;
 
   logic [1:0]  load_op;
   logic [7:0]  load_address;
   logic        load_access;
+  logic        frame_load;
+  logic        frame_loaded;
   logic        pending;
   logic        response_arrived;
+  logic        response_take;
   logic        dispatch;
   logic [31:0] response_data_field;
   logic [47:0] response_frame;
@@ -83,14 +67,14 @@ module eq_ring (
 
   eq_sync u_response_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_handshake_reset_n),
+    .rst_n    (ring_reset_n),
     .async_in (response_toggle),
     .sync_out (response_synced)
   );
 
   eq_sync u_ready_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_handshake_reset_n),
+    .rst_n    (ring_reset_n),
     .async_in (core_ready),
     .sync_out (ready_synced)
   );
@@ -99,12 +83,17 @@ module eq_ring (
   assign load_address = shift_register[39:32];
   assign load_access = load_op[1] ^ load_op[0];
   assign pending = request_toggle != response_seen;
+  assign frame_load = ring_load && !pending;
   assign response_arrived = response_synced != response_seen;
-  assign dispatch = ring_load && !pending && load_access && ready_synced;
+  assign response_take = response_arrived_q && ready_synced;
+  assign dispatch = frame_load && load_access && ready_synced;
 
-  // Only a completed read shows data. Otherwise frame_data may still hold the command data.
+  // Only a completed read shows data. Otherwise frame_data may still hold the command data. Before the
+  // first load after a ring reset the whole response is zero, because the frame itself has no reset.
+  assign frame_loaded = frame_done || frame_no_response;
   assign response_data_field = (frame_done && frame_op == 2'b01) ? frame_data : 32'd0;
-  assign response_frame = {frame_done, frame_no_response, frame_error, 1'b0, frame_op, 2'b00, frame_address, response_data_field};
+  assign response_frame = frame_loaded ? {frame_done, frame_no_response, frame_error, 1'b0, frame_op, 2'b00,
+                                          frame_address, response_data_field} : 48'd0;
   assign busy_frame = {4'b0001, load_op, 2'b00, load_address, 32'd0};
 
   // Shift register
@@ -121,41 +110,62 @@ module eq_ring (
 
   assign ring_dout = shift_register[47];
 
-  // Held frame
-  // A command sent to the core is marked no_response until its answer arrives. A reset of either
-  // domain kills the answer, so the mark then stands.
+  // Ring out of reset, for the core side
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
-      frame_op <= 2'b00;
-      frame_address <= 8'd0;
-      frame_data <= 32'd0;
-      frame_done <= 1'b0;
-      frame_no_response <= 1'b0;
-      frame_error <= 1'b0;
-    end else if (ring_load && !pending) begin
+    if (!ring_reset_n)
+      ring_running <= 1'b0;
+    else
+      ring_running <= 1'b1;
+  end
+
+  // Held frame
+  // The frame has no reset, so a ring reset cannot change it while the core copies it. The copy
+  // is taken within five clk periods of the toggle, before the next ring edge can reload it.
+  always_ff @(posedge ring_clk) begin
+    if (frame_load) begin
       frame_op <= load_access ? load_op : 2'b00;
       frame_address <= load_access ? load_address : 8'd0;
       frame_data <= shift_register[31:0];
+    end else if (response_take) begin
+      frame_data <= response_data_hold;
+    end
+  end
+
+  // Response flags
+  // A command sent to the core is marked no_response until its answer is taken.
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      frame_done <= 1'b0;
+      frame_no_response <= 1'b0;
+      frame_error <= 1'b0;
+    end else if (frame_load) begin
       frame_done <= !load_access;
       frame_no_response <= load_access;
       frame_error <= 1'b0;
-    end else if (response_arrived) begin
-      frame_data <= response_data_hold;
+    end else if (response_take) begin
       frame_done <= 1'b1;
       frame_no_response <= 1'b0;
       frame_error <= response_error_hold;
     end
   end
 
-  // Request toggle
-  always_ff @(posedge ring_clk or negedge ring_handshake_reset_n) begin
-    if (!ring_handshake_reset_n) begin
+  // Request toggle and response edge
+  // A core reset clears the response toggle and READY together, so ready_synced falls at most one
+  // edge after a false response edge shows. The edge is therefore taken one edge late, with READY high.
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
       request_toggle <= 1'b0;
       response_seen <= 1'b0;
+      response_arrived_q <= 1'b0;
+    end else if (!ready_synced) begin
+      request_toggle <= 1'b0;
+      response_seen <= 1'b0;
+      response_arrived_q <= 1'b0;
     end else begin
       if (dispatch)
         request_toggle <= !request_toggle;
-      if (response_arrived)
+      response_arrived_q <= response_arrived && !response_arrived_q;
+      if (response_take)
         response_seen <= response_synced;
     end
   end
@@ -163,48 +173,76 @@ module eq_ring (
   // CORE SIDE
   logic request_synced;
   logic request_seen;
-  logic response_owed;
+  logic ring_running_synced;
+  logic handshake_open;
   logic accept;
+  logic accept_q;
+  logic command_take;
+  logic response_owed;
+  logic response_send;
 
   eq_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (core_handshake_reset_n),
+    .rst_n    (rst_n),
     .async_in (request_toggle),
     .sync_out (request_synced)
   );
 
-  assign accept = (request_synced != request_seen) && command_ready;
+  eq_sync u_ring_running_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (ring_running),
+    .sync_out (ring_running_synced)
+  );
+
+  assign handshake_open = ring_running_synced && core_ready;
+  assign accept = (request_synced != request_seen) && command_ready && handshake_open;
+  assign command_take = accept_q && handshake_open;
+  assign response_send = response_valid && response_owed && handshake_open;
 
   // Accept and answer
-  // A response owed to a command from before a handshake reset is dropped, so the ring sees no toggle for it.
-  always_ff @(posedge clk or negedge core_handshake_reset_n) begin
-    if (!core_handshake_reset_n) begin
+  // A ring reset clears the request toggle and ring_running together, so ring_running_synced falls at
+  // most one cycle after a false request edge shows. The command is therefore taken one cycle late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_seen <= 1'b0;
+      accept_q <= 1'b0;
       command_valid <= 1'b0;
       response_owed <= 1'b0;
       response_toggle <= 1'b0;
-      response_error_hold <= 1'b0;
-      response_data_hold <= 32'd0;
+    end else if (!handshake_open) begin
+      request_seen <= request_synced;
+      accept_q <= 1'b0;
+      command_valid <= 1'b0;
+      response_owed <= 1'b0;
+      response_toggle <= 1'b0;
     end else begin
-      command_valid <= accept;
       if (accept)
         request_seen <= request_synced;
-      if (accept)
+      accept_q <= accept;
+      command_valid <= command_take;
+      if (command_take)
         response_owed <= 1'b1;
       else if (response_valid)
         response_owed <= 1'b0;
-      if (response_valid && response_owed) begin
+      if (response_send)
         response_toggle <= !response_toggle;
-        response_error_hold <= response_error;
-        response_data_hold <= response_data;
-      end
+    end
+  end
+
+  // Response hold
+  // No reset, so a core reset cannot change an answer while the ring copies it.
+  always_ff @(posedge clk) begin
+    if (response_send) begin
+      response_error_hold <= response_error;
+      response_data_hold <= response_data;
     end
   end
 
   // Core copy of the frame
   // The copy has no reset, so a ring reset during a tap access leaves the data that the sequencer is using.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (command_take) begin
       command_write <= frame_op[1];
       command_address <= frame_address[7:2];
       command_data <= frame_data;

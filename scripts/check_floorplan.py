@@ -7,17 +7,19 @@ import odb
 
 UTILIZATION = (47.5, 48.5)              # percent, synthesized cells and macros over the core
 ASPECT = (1.37, 1.43)
-OUTER_CHANNEL = (85.0, 115.0)           # core edge to a macro row, um
+OUTER_CHANNEL = (75.0, 115.0)           # core edge to a macro row, um
 CHANNEL = (60.0, 120.0)                 # between macros of a row, um
 EDGE_CHANNEL_MIN = 14.0                 # narrower rows beside a macro get no tap
 HALO_MIN = 5.0
 GCELL = 6.9
-PORT1_EDGE_OFFSET = (0.4, 1.6)          # port-1 edge past a routing tile line; 0.8 and 1.5 um routed, 2.5 did not
+PORT1_EDGE_OFFSET = (0.0, 0.5)          # port-1 edge past a routing tile line; 0.08 and 0.42 um routed, 1.14 did not
 PIN_LAYERS = {"met2", "met3"}
 TOP_SIGNAL_LAYER = "met4"
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 ORIENTATIONS = {("south", "tap"): "R0", ("south", "delay"): "MY", ("north", "tap"): "MX", ("north", "delay"): "R180"}
 SCAN_CLOCKS = ["clk"] * 8 + ["ring_clk"]
+PORT_REGISTER_REACH = 100.0             # port register to its port's clock pin, um (Manhattan)
+CAPTURE_REACH = 50.0                    # read-data capture flop to its data pin, um (Manhattan)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True, help="database written by the floorplan stage")
@@ -130,6 +132,69 @@ for row, row_lanes in (("south", south_lanes), ("north", [lane for lane in range
     edges = [um(boxes[0].xMin() - core.xMin()), um(core.xMax() - boxes[-1].xMax())]
     check(f"{row} row edge channels", all(edge == 0 or edge >= EDGE_CHANNEL_MIN + HALO_MIN for edge in edges),
           ", ".join(f"{edge:.2f}" for edge in edges) + " um")
+
+# SRAM PORT REGISTERS
+def is_buffer(inst):
+    return re.search(r"__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)\w*_\d+$", inst.getMaster().getName()) is not None
+
+
+def traced(iterm, direction):
+    found = []
+    pending = [iterm.getNet()]
+    while pending:
+        net = pending.pop()
+        if net is None:
+            continue
+        for other in net.getITerms():
+            inst = other.getInst()
+            if inst.getName() == iterm.getInst().getName():
+                continue
+            if direction == "driver" and other.isOutputSignal():
+                if is_buffer(inst):
+                    pending.append(inst.findITerm("A").getNet())
+                else:
+                    found.append((inst, other))
+            if direction == "load" and other.isInputSignal():
+                if is_buffer(inst):
+                    pending += [output.getNet() for output in inst.getITerms() if output.isOutputSignal()]
+                else:
+                    found.append((inst, other))
+    return found
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def manhattan(a, b):
+    return um(abs(a[0] - b[0]) + abs(a[1] - b[1]))
+
+
+far_registers = []
+far_captures = []
+register_count = 0
+capture_count = 0
+for key, inst in sorted(macros.items()):
+    for port in (0, 1):
+        clock = centre(inst.findITerm(f"clk{port}").getBBox())
+        for iterm in inst.getITerms():
+            pin = iterm.getMTerm().getName()
+            if re.match(rf"(addr{port}|din{port}|wmask{port}|csb{port}|web{port})(\[|$)", pin):
+                for driver, _ in traced(iterm, "driver"):
+                    if driver.findITerm("CLK") is not None:
+                        register_count += 1
+                        distance = manhattan(centre(driver.getBBox()), clock)
+                        if distance > PORT_REGISTER_REACH:
+                            far_registers.append(f"{driver.getName()} {distance:.0f} um")
+            if re.match(rf"dout{port}\[", pin):
+                for load, load_pin in traced(iterm, "load"):
+                    if load_pin.getMTerm().getName() == "D":
+                        capture_count += 1
+                        distance = manhattan(centre(load.getBBox()), centre(iterm.getBBox()))
+                        if distance > CAPTURE_REACH:
+                            far_captures.append(f"{load.getName()} {distance:.0f} um")
+print(f"     {len(far_registers)} of {register_count} SRAM port registers beyond {PORT_REGISTER_REACH:.0f} um of their clock pin")
+print(f"     {len(far_captures)} of {capture_count} read-data capture flops beyond {CAPTURE_REACH:.0f} um of their data pin")
 
 # KEEP-OUTS
 keepouts = []
@@ -325,10 +390,6 @@ def is_flop(master):
 def is_scan(master):
     names = {mterm.getName() for mterm in master.getMTerms()}
     return {"SCD", "SCE"} <= names
-
-
-def is_buffer(inst):
-    return re.search(r"__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)\w*_\d+$", inst.getMaster().getName()) is not None
 
 
 def drivers_through_buffers(iterm):

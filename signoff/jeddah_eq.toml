@@ -81,25 +81,19 @@ reason = "The typical-only SRAM view limits these pins to 40 ps of transition, w
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring/request_toggle_reg", "u_ring/response_toggle_reg", "u_sequencer/ready_reg"]
-reason = "Ring commands and responses are announced by a toggle, and STATUS.READY is a level. Each crosses through a two-flop eq_sync in the receiving domain."
+from = ["u_ring/request_toggle_reg", "u_ring/response_toggle_reg", "u_sequencer/ready_reg", "u_ring/ring_running_reg"]
+reason = "Ring commands and responses are announced by a toggle. STATUS.READY, which tells the ring that the core is out of reset, and ring_running, which tells the core that the ring is, are levels. Each crosses through a two-flop eq_sync in the receiving domain."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring/frame_op*", "u_ring/frame_address*", "u_ring/frame_data*", "u_ring/response_data_hold*", "u_ring/response_error_hold_reg"]
-reason = "Command and response frames are held stable from before their toggle changes until the other side has taken them. The receiver loads its copy only when the synchronized toggle differs from the last one seen."
+reason = "Command and response frames are held stable from before their toggle changes until the other side has taken them. The receiver loads its copy one cycle after the synchronized toggle differs from the last one seen, and only while the other side's level (READY or ring_running) is high."
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "ring_rst_n"]
 reason = "Each port reset is asserted asynchronously and released through an eq_reset_sync in every domain that it resets."
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_core_reset/sync_stage_2_reg"]
-reason = "The core reset, released in the clk domain, also clears the ring side of the command handshake. It enters the ring domain through its own eq_reset_sync there (u_ring/u_core_reset_ring_sync), which asserts asynchronously and releases on ring_clk."
 
 [[crossing]]
 scheme = "other"
