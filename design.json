@@ -51,7 +51,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -62,7 +62,8 @@
       "+test=slow",
       "+test=refused",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=idle_tap_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,6 +50,11 @@ module jeddah_eq_tb;
   localparam logic [1:0] MODE_FRAME  = 2'd0;
   localparam logic [1:0] MODE_DOUBLE = 2'd1;
   localparam logic [1:0] MODE_RAW    = 2'd2;
+  localparam logic [1:0] MODE_QUICK  = 2'd3;
+
+  // The interface's shortest spacing between loads. Every command completes within 12 ring periods,
+  // so a tap read loaded this far ahead of the next load must be answered by then.
+  localparam int QUICK_GAP = 16;
 
   localparam int PACE_FULL   = 0;
   localparam int PACE_SLOW   = 1;
@@ -122,6 +127,9 @@ module jeddah_eq_tb;
   bit    measure;
   bit    sweep;
   int    bit_limit;            // plays only the first bits of the scenario when positive
+  bit    quick_reads;          // scenario tap reads are loaded with the shortest spacing
+  bit    free_running;         // the stimulus repeats and decisions are counted, not compared
+  bit    decisions_held;       // m_axis_tready held low
   int unsigned random_state;
 
   // SCENARIO
@@ -181,6 +189,7 @@ module jeddah_eq_tb;
   bit            ring_current_valid;
   int            ring_position;
   int            ring_double_pending;
+  int            ring_quick_count;       // ring periods to the early load of a quick frame
   ring_outcome_t  ring_in_core;          // command whose response the next load captures
   ring_outcome_t  ring_collecting;       // response being shifted out
   int            ring_collect_count;
@@ -361,9 +370,9 @@ module jeddah_eq_tb;
         if (pace_wait > 0) begin
           pace_wait = pace_wait - 1;
           s_axis_tvalid <= 1'b0;
-        end else if (tx_count < stream_limit && tx_count < beat_count) begin
+        end else if (tx_count < stream_limit && (tx_count < beat_count || free_running)) begin
           s_axis_tvalid <= 1'b1;
-          s_axis_tdata <= stim[tx_count];
+          s_axis_tdata <= stim[tx_count % beat_count];
         end else begin
           s_axis_tvalid <= 1'b0;
         end
@@ -389,9 +398,9 @@ module jeddah_eq_tb;
       if (rx_count >= tx_count / 2)
         fail($sformatf("decision beat %0d (%02h) with only %0d bits accepted since the core reset",
                        rx_count, m_axis_tdata, tx_count / 2));
-      else if (rx_count >= decision_count)
+      else if (!free_running && rx_count >= decision_count)
         fail($sformatf("extra decision beat %0d (%02h)", rx_count, m_axis_tdata));
-      else if (m_axis_tdata !== expected_beats[rx_count])
+      else if (!free_running && m_axis_tdata !== expected_beats[rx_count])
         fail_decision($sformatf("decision beat %0d: got %02h, expected %02h", rx_count, m_axis_tdata,
                        expected_beats[rx_count]));
       if (rx_count < DECISION_MAX) begin
@@ -403,7 +412,9 @@ module jeddah_eq_tb;
     end
 
     // back-pressure in bursts, with long stalls that fill the sink
-    if (!backpressure) begin
+    if (decisions_held) begin
+      m_axis_tready <= 1'b0;
+    end else if (!backpressure) begin
       m_axis_tready <= 1'b1;
     end else if (stall_cycles > 0) begin
       stall_cycles = stall_cycles - 1;
@@ -512,6 +523,7 @@ module jeddah_eq_tb;
       end
       ring_current_valid = 1'b0;
       ring_double_pending = 0;
+      ring_quick_count = 0;
       ring_in_core = '0;
       ring_collecting = '0;
       ring_collecting.kind = KIND_ZERO;
@@ -528,6 +540,26 @@ module jeddah_eq_tb;
       ring_collect_count = ring_collect_count + 1;
       if (ring_collect_count == 48)
         check_response(ring_collecting, ring_collect_bits);
+    end
+
+    // Early load of a quick frame. The register then holds the low 33 bits of the response captured
+    // at the quick frame's own load, which are zero after a write, so the early frame is a no-operation.
+    if (ring_quick_count > 0) begin
+      ring_quick_count = ring_quick_count - 1;
+      ring_din = 1'b0;
+      ring_load = 1'b0;
+      if (ring_quick_count > 0)
+        return;
+      if (ring_collect_count < 48)
+        lose_collection();
+      ring_collecting = ring_in_core;
+      ring_collect_count = 0;
+      ring_in_core = '0;
+      ring_in_core.kind = KIND_NOP;
+      ring_in_core.epoch = handshake_epoch;
+      handshake_count_known = 1'b0;
+      ring_load = 1'b1;
+      return;
     end
 
     // the second load of a double load finds the first command still in the core
@@ -606,6 +638,8 @@ module jeddah_eq_tb;
     ring_loaded_tag = ring_current.outcome.tag;
     if (ring_current.mode == MODE_DOUBLE)
       ring_double_pending = 1;
+    if (ring_current.mode == MODE_QUICK)
+      ring_quick_count = QUICK_GAP;
   endfunction
 
   initial begin
@@ -641,7 +675,7 @@ module jeddah_eq_tb;
   endtask
 
   function automatic bit ring_idle();
-    return ring_queue.size() == 0 && !ring_current_valid && ring_double_pending == 0;
+    return ring_queue.size() == 0 && !ring_current_valid && ring_double_pending == 0 && ring_quick_count == 0;
   endfunction
 
   task automatic ring_wait_loaded(int tag);
@@ -879,7 +913,37 @@ module jeddah_eq_tb;
                      rx_count - clear_slot));
   endfunction
 
+  // EVENT HOOKS
+  // Checks that the player runs between scenario events. They run in a process of their own,
+  // because the simulator copies a task's body into every caller and the player has many callers.
+  localparam int HOOK_HALTED         = 1;
+  localparam int HOOK_FROZEN_RECORD  = 2;
+  localparam int HOOK_FROZEN_COMPARE = 3;
+
+  int hook_kind;
+
+  task automatic run_hook(int kind);
+    hook_kind = kind;
+    wait (hook_kind == 0);
+  endtask
+
+  initial begin
+    hook_kind = 0;
+    forever begin
+      wait (hook_kind != 0);
+      case (hook_kind)
+        HOOK_HALTED:         halted_tap_checks();
+        HOOK_FROZEN_RECORD:  frozen_tap_record();
+        HOOK_FROZEN_COMPARE: frozen_tap_compare();
+        default:             fail($sformatf("unknown hook %0d", hook_kind));
+      endcase
+      hook_kind = 0;
+    end
+  end
+
   // EVENTS
+  bit previous_event_write;
+
   task automatic run_event(logic [79:0] word);
     logic [1:0]  op;
     logic [7:0]  address;
@@ -897,6 +961,8 @@ module jeddah_eq_tb;
         clear_slot = int'(word[79:48]);
         bench_cleared = 1'b0;
       end
+      if (quick_reads && {address[7:2], 2'b00} == ADDR_CTRL && !data[0])
+        run_hook(HOOK_HALTED);
     end else if (op == OP_READ) begin
       if ({address[7:2], 2'b00} == ADDR_BIT_COUNT && bench_cleared) begin
         ring_command(OP_READ, address, data, KIND_EXECUTED, 32'd0, error, tag);
@@ -905,12 +971,15 @@ module jeddah_eq_tb;
       end else if ({address[7:2], 2'b00} == ADDR_LOCK_LOSS_COUNT && bench_cleared) begin
         ring_command(OP_READ, address, data - lock_loss_before_clear, KIND_EXECUTED, 32'hFFFF_FFFF,
                      error, tag);
+      end else if (quick_reads && {address[7:2], 2'b00} == ADDR_TAP_DATA && !error && previous_event_write) begin
+        quick_command(address, data, 32'hFFFF_FFFF, tag);
       end else begin
         ring_command(OP_READ, address, data, KIND_EXECUTED, 32'hFFFF_FFFF, error, tag);
       end
     end else begin
       fail($sformatf("event %h has no operation", word));
     end
+    previous_event_write = (op == OP_WRITE);
   endtask
 
   // PLAYER
@@ -937,7 +1006,26 @@ module jeddah_eq_tb;
   endtask
 
   // Returns when rx_count reaches stop_rx, or at the end of the scenario when stop_rx is negative.
+  // The player runs in a process of its own, like the event hooks above.
+  int play_stop;
+  bit play_busy;
+
   task automatic play(int stop_rx);
+    play_stop = stop_rx;
+    play_busy = 1'b1;
+    wait (!play_busy);
+  endtask
+
+  initial begin
+    play_busy = 1'b0;
+    forever begin
+      wait (play_busy);
+      play_scenario(play_stop);
+      play_busy = 1'b0;
+    end
+  end
+
+  task automatic play_scenario(int stop_rx);
     int next_bit;
     forever begin
       next_bit = (event_index < event_count) ? int'(events[event_index][79:48]) : bit_count;
@@ -952,11 +1040,15 @@ module jeddah_eq_tb;
       end
       if (event_index >= event_count)
         break;
+      if (test_name == "freeze" && frozen_taps_read && ctrl_shadow[1])
+        run_hook(HOOK_FROZEN_COMPARE);
       while (event_index < event_count && int'(events[event_index][79:48]) == next_bit) begin
         run_event(events[event_index]);
         event_index = event_index + 1;
       end
       ring_drain();
+      if (test_name == "freeze" && !frozen_taps_read && ctrl_shadow[0] && ctrl_shadow[1])
+        run_hook(HOOK_FROZEN_RECORD);
     end
     if (stop_rx >= 0 && rx_count >= stop_rx)
       return;
@@ -1454,9 +1546,16 @@ module jeddah_eq_tb;
     core_reset_mid_transfer(0);
     backpressure = 1'b0;
     player_restart();
+    play(bit_count / 4);
+    core_reset_after_even_beat();
+    player_restart();
     play(-1);
     final_checks();
+    ready_window_sweep();
+    final_checks();
     check_coverage();
+    if (split_resets_done != 1)
+      fail("no core reset between the halves of a bit");
   endtask
 
   // RING RESET IN MID-TRAFFIC
@@ -1546,13 +1645,496 @@ module jeddah_eq_tb;
   task automatic run_ring_reset_test();
     play(bit_count / 10);
     ring_reset_mid_shift(1, 1'b0);
-    play(bit_count * 4 / 10);
+    play(bit_count * 2 / 10);
     ring_reset_mid_shift(0, 1'b1);
-    play(bit_count * 7 / 10);
+    play(bit_count / 4);
     ring_reset_in_flight();
+    play(bit_count * 28 / 100);
+    ring_reset_sweep();
     play(-1);
     final_checks();
     check_coverage();
+    if (ring_resets_done != 15)
+      fail($sformatf("%0d of 15 ring resets in the sweep done", ring_resets_done));
+  endtask
+
+  // QUICK TAP READS
+  int quick_reads_done;
+  int halted_checks_done;
+  int starved_checks_done;
+
+  task automatic quick_command(logic [7:0] address, logic [31:0] value, logic [31:0] mask, output int tag);
+    ring_request_t request;
+    request = '0;
+    request.mode = MODE_QUICK;
+    request.outcome.kind = KIND_EXECUTED;
+    request.outcome.frame = command_frame(OP_READ, address, 32'd0);
+    request.outcome.data = value;
+    request.outcome.mask = mask;
+    ring_submit_request(request, tag);
+    quick_reads_done = quick_reads_done + 1;
+  endtask
+
+  // The index write ahead of each read leaves zeros in the low bits of the captured response.
+  task automatic quick_tap_check(int tap, logic [31:0] value);
+    int tag;
+    reg_write(ADDR_TAP_INDEX, 32'(tap));
+    quick_command(ADDR_TAP_DATA, value, 32'hFFFF_FFFF, tag);
+  endtask
+
+  task automatic quick_tap_read(int tap, output logic [31:0] value);
+    int tag;
+    reg_write(ADDR_TAP_INDEX, 32'(tap));
+    quick_command(ADDR_TAP_DATA, 32'd0, 32'd0, tag);
+    ring_wait_response(tag);
+    value = ring_response[tag][31:0];
+  endtask
+
+  // TAP READS WHILE NO SLOT RUNS
+  // First, middle and last taps, the last tap of lane 0 and the default center tap. Each is read
+  // quick, then at the full frame spacing and quick again, and all three must agree.
+  int idle_taps [6] = '{0, 5, 15, 31, 32, 63};
+
+  task automatic idle_tap_reads();
+    logic [31:0] value;
+    foreach (idle_taps[index]) begin
+      quick_tap_read(idle_taps[index], value);
+      check_tap(idle_taps[index], value);
+      quick_tap_check(idle_taps[index], value);
+    end
+    ring_drain();
+  endtask
+
+  // Called right after the scenario clears RUN, with every slot done. The written values are
+  // put back, so that the stream still matches the model after the resume.
+  task automatic halted_tap_checks();
+    logic [31:0] value;
+    logic [31:0] written;
+    ring_drain();
+    idle_tap_reads();
+    foreach (idle_taps[index]) begin
+      if (idle_taps[index] != 5 && idle_taps[index] != 63)
+        continue;
+      quick_tap_read(idle_taps[index], value);
+      written = value ^ 32'h5A5A_A5A5;
+      write_tap(idle_taps[index], written);
+      quick_tap_check(idle_taps[index], written);
+      write_tap(idle_taps[index], value);
+      quick_tap_check(idle_taps[index], value);
+    end
+    ring_drain();
+    halted_checks_done = halted_checks_done + 1;
+  endtask
+
+  // RUN stays set while the source is stopped at a bit boundary.
+  task automatic starved_tap_checks();
+    pause_stream();
+    if (!ctrl_shadow[0])
+      fail("the starved tap reads found RUN clear");
+    idle_tap_reads();
+    resume_stream();
+    starved_checks_done = starved_checks_done + 1;
+  endtask
+
+  // RUN stays set while the decision stream is held until the FIFO is full and the sink too.
+  int stalled_checks_done;
+
+  task automatic stalled_tap_checks();
+    int last_rx;
+    int full_before;
+    decisions_held = 1'b1;
+    last_rx = rx_count;
+    full_before = sink_full_cycles;
+    repeat (40 * int'(slot_length)) @(posedge clk);
+    if (rx_count - last_rx > 1 || sink_full_cycles - full_before < 100 || s_axis_tready !== 1'b0)
+      fail("holding m_axis_tready low did not stop the slots");
+    idle_tap_reads();
+    decisions_held = 1'b0;
+    stalled_checks_done = stalled_checks_done + 1;
+  endtask
+
+  task automatic run_idle_tap_read_test();
+    play(bit_count / 4);
+    starved_tap_checks();
+    play(bit_count / 2);
+    stalled_tap_checks();
+    play(-1);
+    final_checks();
+    check_coverage();
+    if (quick_reads_done < 64 + 3 + 2 + 3 * 2 * 6 + 2 * 3 || halted_checks_done != 1 || starved_checks_done != 1
+        || stalled_checks_done != 1)
+      fail($sformatf("%0d quick tap reads, %0d halted, %0d starved and %0d stalled checks done", quick_reads_done,
+                     halted_checks_done, starved_checks_done, stalled_checks_done));
+  endtask
+
+  // FROZEN TAPS
+  // The last tap of lanes 0 and 2 is not touched by the scenario. Both are read once FREEZE is set,
+  // written and put back, and read again before FREEZE clears.
+  int          lane_end_taps [2] = '{15, 47};
+  logic [31:0] lane_end_values [2];
+  bit          frozen_taps_read;
+  int          frozen_checks_done;
+
+  task automatic frozen_tap_record();
+    logic [31:0] written;
+    ring_drain();
+    foreach (lane_end_taps[index]) begin
+      reg_write(ADDR_TAP_INDEX, 32'(lane_end_taps[index]));
+      reg_read(ADDR_TAP_DATA, lane_end_values[index]);
+      written = {lane_end_values[index][31:16] + 16'h1000, lane_end_values[index][15:0] - 16'h1000};
+      write_tap(lane_end_taps[index], written);
+      check_tap(lane_end_taps[index], written);
+      write_tap(lane_end_taps[index], lane_end_values[index]);
+      check_tap(lane_end_taps[index], lane_end_values[index]);
+    end
+    frozen_taps_read = 1'b1;
+    ring_drain();
+  endtask
+
+  task automatic frozen_tap_compare();
+    foreach (lane_end_taps[index])
+      check_tap(lane_end_taps[index], lane_end_values[index]);
+    frozen_checks_done = frozen_checks_done + 1;
+    ring_drain();
+  endtask
+
+  // FREEZE AT A SLOT BOUNDARY
+  // After the scenario the stimulus is repeated at full rate without decision checks. Slots then run
+  // back to back, so FREEZE takes effect in the slot that starts while the previous slot's update of
+  // the last tap of each lane is still being written.
+  task automatic freeze_back_to_back();
+    int          taps [7] = '{0, 5, 15, 31, 32, 47, 63};
+    logic [31:0] frozen [7];
+    logic [31:0] value;
+    logic [31:0] host [2];
+    int          first_rx;
+    int          full_before;
+    int          tag;
+    int          step;
+
+    free_running = 1'b1;
+    pace = PACE_FULL;
+    stream_limit = tx_count + 2 * DECISION_MAX;
+    repeat (12 * int'(slot_length)) @(posedge clk);
+
+    // freeze while slots run back to back
+    first_rx = rx_count;
+    full_before = sink_full_cycles;
+    ring_command(OP_WRITE, ADDR_CTRL, ctrl_shadow | CTRL_FREEZE, KIND_EXECUTED, 32'd0, 1'b0, tag);
+    note_write(ADDR_CTRL, ctrl_shadow | CTRL_FREEZE, 1'b0);
+    ring_wait_loaded(tag);
+    repeat (10) @(posedge clk);
+    if (rx_count - first_rx < 12 || sink_full_cycles - full_before < 100)
+      fail($sformatf("FREEZE not set during a full-rate stream: %0d decisions and %0d cycles with the sink full",
+                     rx_count - first_rx, sink_full_cycles - full_before));
+
+    // taps hold over many frozen slots
+    foreach (taps[index]) begin
+      reg_write(ADDR_TAP_INDEX, 32'(taps[index]));
+      reg_read(ADDR_TAP_DATA, frozen[index]);
+    end
+    first_rx = rx_count;
+    while (rx_count < first_rx + 150)
+      @(posedge clk);
+    foreach (taps[index])
+      check_tap(taps[index], frozen[index]);
+
+    // host writes while frozen and running land exactly
+    host[0] = {frozen[2][31:16] + 16'h2000, frozen[2][15:0] + 16'h2000};
+    host[1] = {frozen[5][31:16] - 16'h2000, frozen[5][15:0] - 16'h2000};
+    write_tap(15, host[0]);
+    write_tap(47, host[1]);
+    check_tap(15, host[0]);
+    check_tap(47, host[1]);
+    first_rx = rx_count;
+    while (rx_count < first_rx + 50)
+      @(posedge clk);
+    check_tap(15, host[0]);
+    check_tap(47, host[1]);
+    ring_drain();
+
+    // FREEZE clears with the source stopped, and no write from before the freeze lands
+    pause_stream();
+    reg_write(ADDR_CTRL, ctrl_shadow & ~CTRL_FREEZE);
+    check_tap(15, host[0]);
+    check_tap(47, host[1]);
+    ring_drain();
+
+    // One slot with updates moves each component by at most 2^19 >> 10 = 512 LSB.
+    stream_limit = tx_count + 2;
+    first_rx = rx_count;
+    while (rx_count < first_rx + 1)
+      @(posedge clk);
+    repeat (4 * int'(slot_length)) @(posedge clk);
+    for (int index = 0; index < 2; index++) begin
+      reg_write(ADDR_TAP_INDEX, 32'(lane_end_taps[index]));
+      reg_read(ADDR_TAP_DATA, value);
+      $display("tap %0d went from %h to %h in the first slot after FREEZE cleared", lane_end_taps[index],
+               host[index], value);
+      for (int part = 0; part < 2; part++) begin
+        step = int'(signed'(value[16 * part +: 16])) - int'(signed'(host[index][16 * part +: 16]));
+        if (step < -513 || step > 513)
+          fail($sformatf("tap %0d moved from %h to %h in one slot after FREEZE cleared",
+                         lane_end_taps[index], host[index], value));
+      end
+    end
+    ring_drain();
+    frozen_checks_done = frozen_checks_done + 1;
+  endtask
+
+  // RING RESET AGAINST A COMMAND
+  // The ring reset falls at a set time from the load edge of a write, so that it meets the write
+  // before, during and after the core accepts it. The write may run once or not at all, no other
+  // register may change, and a write sent after the release must stay the last word. Zero-delay
+  // simulation clears every flop of one reset in the same instant, so a glitch from the skew
+  // between them cannot show here.
+  localparam int TARGET_REGISTER = 0;
+  localparam int TARGET_TAP      = 1;
+  localparam int TARGET_REFUSED  = 2;
+
+  int ring_resets_done;
+
+  task automatic ring_reset_near_command(int target, int parity, real offset_ns);
+    int          tag;
+    int          tap;
+    logic [7:0]  address;
+    logic [31:0] previous;
+    logic [31:0] sent;
+    logic [31:0] observed;
+    logic [31:0] index_before;
+    string       name;
+
+    ring_drain();
+    tap = 15 + 16 * (ring_resets_done % 4);
+    name = (target == TARGET_TAP) ? "tap" : "CENTER_VALUE";
+    address = ADDR_CENTER_VALUE;
+    previous = register_shadow[ADDR_CENTER_VALUE[5:2]];
+    sent = 32'hC0DE_0000 | 32'(ring_resets_done);
+    if (target == TARGET_TAP) begin
+      // tap writes land only while halted or frozen, and a halt keeps the stream on the model
+      reg_write(ADDR_CTRL, ctrl_shadow & ~CTRL_RUN);
+      reg_write(ADDR_TAP_INDEX, 32'(tap));
+      reg_read(ADDR_TAP_DATA, previous);
+      sent = {~previous[31:16], previous[15:0] ^ 16'h00FF};
+      address = ADDR_TAP_DATA;
+    end else if (target == TARGET_REFUSED) begin
+      reg_write(ADDR_TAP_INDEX, 32'(tap));
+      address = ADDR_TAP_DATA;
+    end
+    index_before = tap_index_shadow;
+    pad_parity(parity);
+    ring_command(OP_WRITE, address, sent, KIND_ANY, 32'd0, 1'b0, tag);
+
+    // the load edge is half a period after the tick that drives ring_load
+    wait (ring_loaded_tag >= tag);
+    #(ring_period_ns / 2.0 + offset_ns);
+    if (target != TARGET_TAP && (tx_count >= beat_count || tx_count >= stream_limit || rx_count == 0))
+      fail($sformatf("ring reset not in mid-traffic: %0d beats in, %0d decisions out", tx_count, rx_count));
+    ring_reset_assert();
+    repeat (2) @(posedge ring_clk);
+    release_ring_reset();
+    repeat (3) @(posedge ring_clk);
+
+    // only the write in flight may have acted, and at most once
+    reg_check(ADDR_CTRL, ctrl_shadow);
+    reg_check(ADDR_TAP_INDEX, index_before);
+    if (target == TARGET_REFUSED) begin
+      reg_read(ADDR_STATUS, observed);
+      $display("ring reset %0.1f ns after the load of a refused tap write, %0d decisions out: TAP_REFUSED %0d",
+               offset_ns, rx_count, observed[8]);
+      reg_write(ADDR_STATUS, STATUS_TAP_REFUSED);
+      reg_check(ADDR_STATUS, STATUS_READY, STATUS_TAP_REFUSED | STATUS_READY);
+    end else begin
+      reg_read(address, observed);
+      $display("ring reset %0.1f ns after the load of a %s write, %0d decisions out: %s", offset_ns, name,
+               rx_count, (observed === sent) ? "executed" : "not executed");
+      if (observed !== previous && observed !== sent)
+        fail($sformatf("%s reads %h after a ring reset %0.1f ns from the load of %h, expected %h or %h", name,
+                       observed, offset_ns, sent, previous, sent));
+      reg_write(address, previous);
+      reg_check(address, previous);
+    end
+    if (target == TARGET_TAP)
+      reg_write(ADDR_CTRL, ctrl_shadow | CTRL_RUN);
+    ring_drain();
+    ring_resets_done = ring_resets_done + 1;
+  endtask
+
+  // Toggles at 1 with nothing in flight, where a ring reset alone could show the core a toggle
+  // edge. CLEAR_COUNTERS is the last command, so a second run of it would show in BIT_COUNT.
+  task automatic ring_reset_toggles_high(real offset_ns);
+    pause_stream();
+    bench_clear_counters(1);
+    resume_stream();
+    repeat (20 * int'(slot_length)) @(posedge clk);
+    @(posedge ring_clk);
+    #(offset_ns);
+    if (tx_count >= beat_count || tx_count >= stream_limit || rx_count == 0)
+      fail($sformatf("ring reset not in mid-traffic: %0d beats in, %0d decisions out", tx_count, rx_count));
+    ring_reset_assert();
+    repeat (2) @(posedge ring_clk);
+    release_ring_reset();
+    repeat (3) @(posedge ring_clk);
+    reg_check(ADDR_CTRL, ctrl_shadow);
+    check_bit_count_paused();
+    ring_resets_done = ring_resets_done + 1;
+  endtask
+
+  // Offsets in ns from the load edge. The core takes the command two or three clk edges after it,
+  // so the steps of half a clk period up to 29 ns meet every phase of the acceptance.
+  task automatic ring_reset_sweep();
+    real register_offsets [9] = '{-6.0, 3.1, 9.7, 16.2, 22.8, 29.3, 48.5, 150.0, 420.0};
+    real tap_offsets [3] = '{9.7, 29.3, 300.0};
+    ring_reset_toggles_high(5.0);
+    ring_reset_toggles_high(47.0);
+    foreach (register_offsets[index])
+      ring_reset_near_command(TARGET_REGISTER, index % 2, register_offsets[index]);
+    ring_reset_near_command(TARGET_REFUSED, 0, 29.3);
+
+    // the halts for the tap writes stop the stream, so these come last
+    foreach (tap_offsets[index])
+      ring_reset_near_command(TARGET_TAP, index % 2, tap_offsets[index]);
+  endtask
+
+  // CORE RESET BETWEEN THE HALVES OF A BIT
+  // rst_n falls in the cycle after the block took the even beat of a bit, while the source offers
+  // the odd one. The source sees rst_n, drops that beat and starts again at the even beat of bit 0,
+  // as the interface asks of the front end, and the replay must match the model beat by beat.
+  int split_resets_done;
+
+  task automatic core_reset_after_even_beat();
+    int taken;
+    taken = tx_count;
+    forever begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      if (taken % 2 == 0 && tx_count == taken + 1 && s_axis_tvalid && rx_count > 0 && tx_count < beat_count)
+        break;
+      taken = tx_count;
+    end
+    if (rx_count >= tx_count / 2)
+      fail($sformatf("core reset between halves not in mid-traffic: %0d beats in, %0d decisions out",
+                     tx_count, rx_count));
+    $display("core reset after the even beat of bit %0d at cycle %0d, %0d decisions out", taken / 2, cycle,
+             rx_count);
+    core_reset_assert();
+    repeat (3) @(posedge clk);
+    stream_limit = 1;
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    wait_core_ready();
+    split_resets_done = split_resets_done + 1;
+  endtask
+
+  // COMMANDS AGAINST THE END OF THE INIT PASS
+  // The core leaves reset at the second clk edge after rst_n rises and STATUS.READY rises 256
+  // cycles later, so the release is placed to put the load of a CENTER_VALUE write at a set number
+  // of ring periods from that rise. A write answered with no_response must never run.
+  localparam real READY_CYCLES = 258.0;
+
+  int ready_no_response;
+  int ready_done;
+
+  task automatic ready_window_load(real offset_periods, logic [31:0] value);
+    int          tag;
+    int          wait_periods;
+    real         lead;
+    real         queue_time;
+    real         release_time;
+    logic [47:0] response;
+
+    ring_drain();
+    stream_limit = 0;
+    core_reset_assert();
+
+    // A frame queued just after a falling edge of ring_clk starts at the next one and is loaded
+    // 48.5 periods after that. The release comes lead ns ahead of the load and at least five clk
+    // periods after rst_n fell.
+    lead = READY_CYCLES * period_ns + offset_periods * ring_period_ns;
+    @(negedge ring_clk);
+    wait_periods = 1;
+    while ((wait_periods + 48.5) * ring_period_ns - lead < 5.0 * period_ns)
+      wait_periods = wait_periods + 1;
+    queue_time = $realtime + (wait_periods - 1) * ring_period_ns + 1.0;
+    release_time = $realtime + (wait_periods + 48.5) * ring_period_ns - lead;
+    if (release_time < queue_time) begin
+      #(release_time - $realtime);
+      stream_limit = 1;
+      rst_n = 1'b1;
+    end
+    #(queue_time - $realtime);
+    ring_command(OP_WRITE, ADDR_CENTER_VALUE, value, KIND_POLL, 32'd0, 1'b0, tag);
+    if (release_time >= queue_time) begin
+      #(release_time - $realtime);
+      stream_limit = 1;
+      rst_n = 1'b1;
+    end
+    ring_wait_response(tag);
+    response = ring_response[tag];
+    wait_core_ready();
+
+    $display("load %0.2f ring periods from the rise of STATUS.READY: %s", offset_periods,
+             (response[46] === 1'b1) ? "no_response" : "executed");
+
+    // the answer decides what CENTER_VALUE must hold, now and later
+    if (response[46] === 1'b1) begin
+      ready_no_response = ready_no_response + 1;
+      reg_check(ADDR_CENTER_VALUE, register_reset(ADDR_CENTER_VALUE));
+      repeat (20) @(posedge ring_clk);
+      reg_check(ADDR_CENTER_VALUE, register_reset(ADDR_CENTER_VALUE));
+    end else begin
+      ready_done = ready_done + 1;
+      reg_check(ADDR_CENTER_VALUE, value);
+      note_write(ADDR_CENTER_VALUE, value, 1'b0);
+    end
+    if (offset_periods <= -1.0 && response[46] !== 1'b1)
+      fail($sformatf("a load %0.2f ring periods before STATUS.READY rose was executed", -offset_periods));
+    ring_drain();
+  endtask
+
+  // rst_n falls a set number of ring periods before the load of a CENTER_VALUE write, while the
+  // ring's copy of READY can still be high. A negative lead puts the fall after the load, where
+  // the write may also end as done. The reset undoes the write either way, so CENTER_VALUE must
+  // hold its reset value once the core is ready again.
+  task automatic reset_fall_load(real lead_periods, logic [31:0] value);
+    int tag;
+
+    ring_drain();
+    ring_command(OP_WRITE, ADDR_CENTER_VALUE, value, (lead_periods > 0.0) ? KIND_NO_RESPONSE : KIND_POLL,
+                 32'd0, 1'b0, tag);
+
+    // eight shifts and one and a half periods from the tick that drives bit 40 to the load edge
+    wait (ring_current_valid && ring_current.outcome.tag == tag && ring_position == 40);
+    #((9.5 - lead_periods) * ring_period_ns);
+    core_reset_assert();
+    repeat (6) @(posedge clk);
+    stream_limit = 1;
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    ring_wait_response(tag);
+    wait_core_ready();
+    reg_check(ADDR_CENTER_VALUE, register_reset(ADDR_CENTER_VALUE));
+    repeat (20) @(posedge ring_clk);
+    reg_check(ADDR_CENTER_VALUE, register_reset(ADDR_CENTER_VALUE));
+    ring_drain();
+  endtask
+
+  // From inside the init pass to well after READY, with the finest steps where the ring side's
+  // copy of READY is still low.
+  task automatic ready_window_sweep();
+    real offsets [17] = '{-40.0, -24.0, -3.0, -1.0, -0.5, -0.2, 0.0, 0.25, 0.5, 0.75, 1.0, 1.3, 1.6, 2.0, 2.5, 3.5, 12.0};
+    real leads [7] = '{-0.5, 0.1, 0.5, 1.0, 1.5, 2.0, 3.0};
+    ready_no_response = 0;
+    ready_done = 0;
+    foreach (offsets[index])
+      ready_window_load(offsets[index], 32'h3C00_0000 | 32'(index));
+    $display("loads against the end of the init pass: %0d no_response, %0d executed", ready_no_response, ready_done);
+    if (ready_no_response < 3 || ready_done < 1)
+      fail("the loads did not straddle the rise of STATUS.READY");
+    foreach (leads[index])
+      reset_fall_load(leads[index], 32'h5E00_0000 | 32'(index));
+    reg_write(ADDR_CENTER_VALUE, register_reset(ADDR_CENTER_VALUE));
+    ring_drain();
   endtask
 
   // MAIN
@@ -1582,6 +2164,7 @@ module jeddah_eq_tb;
     ring_queue.delete();
     ring_current_valid = 1'b0;
     ring_double_pending = 0;
+    ring_quick_count = 0;
     ring_in_core = '0;
     ring_collecting = '0;
     ring_collect_count = 48;
@@ -1616,6 +2199,18 @@ module jeddah_eq_tb;
     measure = 1'b0;
     sweep = 1'b0;
     bit_limit = 0;
+    quick_reads = 1'b0;
+    free_running = 1'b0;
+    decisions_held = 1'b0;
+    previous_event_write = 1'b0;
+    quick_reads_done = 0;
+    halted_checks_done = 0;
+    starved_checks_done = 0;
+    stalled_checks_done = 0;
+    frozen_taps_read = 1'b0;
+    frozen_checks_done = 0;
+    ring_resets_done = 0;
+    split_resets_done = 0;
     scenario = test_name;
     case (test_name)
       "workload":     measure = 1'b1;
@@ -1626,7 +2221,8 @@ module jeddah_eq_tb;
       "slow":         begin scenario = "acquisition"; bit_limit = 1500; pace = PACE_SLOW; halt_count = 6; refused_count = 4; end
       "refused":      begin sweep = 1'b1; refused_count = 6; halt_count = 2; end
       "core_reset":   scenario = "short";
-      "ring_reset":   begin scenario = "short"; pace = PACE_SLOW; end
+      "ring_reset":   begin scenario = "workload"; pace = PACE_SLOW; end
+      "idle_tap_read": begin scenario = "restart"; quick_reads = 1'b1; end
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -1643,6 +2239,8 @@ module jeddah_eq_tb;
       run_core_reset_test();
     else if (test_name == "ring_reset")
       run_ring_reset_test();
+    else if (test_name == "idle_tap_read")
+      run_idle_tap_read_test();
     else begin
       if (sweep) begin
         register_sweep();
@@ -1660,6 +2258,12 @@ module jeddah_eq_tb;
         report_throughput();
       final_checks();
       check_coverage();
+      if (test_name == "freeze") begin
+        freeze_back_to_back();
+        final_checks();
+        if (frozen_checks_done != 2)
+          fail("the frozen taps were not compared before FREEZE cleared");
+      end
     end
     finish_run();
   end
