@@ -1,9 +1,12 @@
-.PHONY: checks checks-rtl checks-reset checks-loop checks-scan checks-hold checks-floorplan checks-faults
+.PHONY: checks checks-rtl checks-reset checks-loop checks-scan checks-hold checks-clock checks-floorplan checks-faults
 
 # Database on which hold repair's share of the cell area is measured.
 HOLD_DB ?= $(BUILD_DIR)/6_final.odb
 
-checks: checks-reset checks-loop checks-scan checks-hold checks-floorplan
+# Routed database whose clock trees are measured.
+CLOCK_DB ?= $(BUILD_DIR)/6_final.odb
+
+checks: checks-reset checks-loop checks-scan checks-hold checks-clock checks-floorplan
 checks-rtl: checks-reset checks-loop
 
 # RESET WITH UNKNOWN STARTING STATE
@@ -22,6 +25,10 @@ checks-scan:
 checks-hold:
 	$(OPENROAD) -python checks/hold_share.py $(HOLD_DB) --record
 
+# CLOCK SKEW AND INSERTION DELAY
+checks-clock:
+	python3 scripts/clock_report.py --odb $(CLOCK_DB) --sdc $(SDC_FUNC) --sram-lib $(SRAM_LIB) --out runs/clock_tree.rst --record
+
 # Starting utilization and aspect ratio are held by the floorplan check.
 checks-floorplan:
 	@grep -q '"starting utilization"' scripts/check_floorplan.py && grep -q '"aspect ratio"' scripts/check_floorplan.py || \
@@ -31,4 +38,4 @@ checks-floorplan:
 # SPOILED INPUTS
 # Each check must fail on its own spoiled input from tests/cases.
 checks-faults:
-	python3 checks/faults.py --hold-db $(HOLD_DB)
+	python3 checks/faults.py --hold-db $(HOLD_DB) --clock-db $(CLOCK_DB)

@@ -10,11 +10,13 @@ CASES = common.ROOT / "tests" / "cases"
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
 
 parser = argparse.ArgumentParser()
-parser.add_argument("checks", nargs="*", default=["reset", "loop", "scan", "hold"])
+parser.add_argument("checks", nargs="*", default=["reset", "loop", "scan", "hold", "clock"])
 parser.add_argument("--hold-db", default=str(common.ROOT / "build" / "jeddah_eq" / "6_final.odb"))
+parser.add_argument("--clock-db", default=str(common.ROOT / "build" / "jeddah_eq" / "6_final.odb"))
+parser.add_argument("--out", default=str(common.BUILD / "faults"))
 args = parser.parse_args()
 
-out = common.BUILD / "faults"
+out = Path(args.out).resolve()
 
 
 def expected(case):
@@ -77,9 +79,21 @@ def hold_case():
     return [*OPENROAD, "-python", "checks/hold_share.py", str(spoiled)], text
 
 
+# The added cells have no routing, so the spoiled copy is measured with wires estimated from placement.
+def clock_case():
+    spoiler, text = expected("clock_faults")
+    folder = out / "clock"
+    folder.mkdir(parents=True, exist_ok=True)
+    spoiled = folder / "late_sram_clock.odb"
+    if run([*OPENROAD, "-python", str(spoiler), args.clock_db, str(spoiled)], folder / "spoil.log") != 0:
+        raise RuntimeError(f"could not delay an SRAM clock pin in {args.clock_db}")
+    return ["python3", "scripts/clock_report.py", "--odb", str(spoiled), "--placed",
+            "--out", str(folder / "clock_tree.rst")], text
+
+
 # DEMONSTRATIONS
 # Each check must fail on its spoiled input, and for the reason that the case expects.
-cases = {"reset": reset_case, "loop": loop_case, "scan": scan_case, "hold": hold_case}
+cases = {"reset": reset_case, "loop": loop_case, "scan": scan_case, "hold": hold_case, "clock": clock_case}
 failed = 0
 out.mkdir(parents=True, exist_ok=True)
 for name in args.checks:

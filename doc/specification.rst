@@ -381,6 +381,42 @@ Neither reset clears a flop of the other domain, and no flop loads on a compare 
 
 A reset moves a toggle and the level that announces it within a few nanoseconds of each other, so the level's synchronized copy falls at most one cycle after a false toggle edge appears. Each side therefore acts on an edge one cycle after it appears, and only while the level is still high. The command frame and the response hold have no reset. The core copies a frame within five ``clk`` periods of its toggle, before the next ring edge could reload it. READY stays low for the 256-cycle init pass and the ring's level for at least two ring periods, so even a short pulse on either reset port is seen on the other side.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` has one tree for the flops and the SRAM clock pins, and ``ring_clk`` has its own. Sign-off holds only the port registers to the mean arrival, so ``scripts/clock_report.py`` (``make checks-clock``) measures every sink on the routed database at the three corners and fails on a target that is missed or cannot be measured. Arrivals are the late arrivals of the active edge with the SDC's derates, and clock gates are not counted as sinks. The SRAM pin figures rest on the typical-only SRAM model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Reason
+   * - ``clk`` skew, flops and SRAM clock pins
+     - 0.90 ns
+     - 0.55 ns
+     - 0.40 ns
+     - Skew is lost from setup between distant branches and must be covered by hold cells at ff, so it is held to about 15% of the insertion-delay target at each corner.
+   * - ``clk`` mean of the SRAM clock pins, early or late against the flops' mean
+     - 0.25 ns
+     - 0.25 ns
+     - 0.25 ns
+     - The SRAM clock pins hang on copies of the leaf buffers that clock their port registers, so the paths into and out of the macro need no skew margin of their own.
+   * - ``clk`` mean insertion delay
+     - 6.0 ns
+     - 3.5 ns
+     - 2.5 ns
+     - Port budgets count from the mean arrival at the registers, so chip integration must match this latency in the clocks of the neighbors.
+   * - ``ring_clk`` skew
+     - 0.20 ns
+     - 0.20 ns
+     - 0.20 ns
+     - The ring shift register passes each bit from flop to flop with no logic between them, so its skew must stay well below one clock-to-output delay to avoid hold cells in the chain.
+
+The script also reports the worst clock-pin slew of each clock. It has no target here, because sign-off judges slew.
+
 Power
 -----
 

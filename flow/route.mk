@@ -1,4 +1,4 @@
-.PHONY: cts grt route finish gds clock_report views
+.PHONY: cts grt route finish gds views
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -64,11 +64,6 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sum
 	    > $(BUILD_DIR)/logs/6_gds.log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/6_gds.log >&2; exit 1; }
 	@grep -h '^stream_gds:' $(BUILD_DIR)/logs/6_gds.log
 	mv -f $(BUILD_DIR)/6_final.tmp.gds $@
-
-# CLOCK MEASURE
-# Skew and insertion delay of each clock at the three sign-off corners, SRAM clock pins included.
-clock_report: $(BUILD_DIR)/6_final.odb
-	python3 scripts/clock_report.py --odb $< --sdc $(SDC_FUNC) --sram-lib $(SRAM_LIB) --out runs/clock_tree.rst
 
 # HAND-OFF VIEWS
 # Parasitics and a timing model for each corner, each in a session of its own, then the abstract, the
