@@ -98,8 +98,9 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
 # SIGN-OFF
-# The whole flow to GDS, the project's own checks, and every check of sign-off.
-signoff: $(BUILD_DIR)/6_final.gds checks
+# The whole flow to GDS and the hand-off views, the project's own checks with their spoiled inputs, and
+# every check of sign-off.
+signoff: $(BUILD_DIR)/6_final.gds views checks checks-faults
 	signoff run signoff/$(DESIGN).toml
 
 # TIMING AT PLACEMENT
