@@ -20,6 +20,12 @@ pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
 
+# ANTENNAS
+# Diodes go in before timing repair, so that the repair sees their load. Several thousand were needed on
+# the first global route, and inserting them after the repair cost 0.2 ns of setup.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
@@ -29,8 +35,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
 
-# ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Nets that the repair rerouted get their diodes, and the setup that those cost is repaired once more.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+estimate_parasitics -global_routing
+repair_design
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
 check_placement -verbose
 check_antennas -report_file $::env(BUILD_DIR)/reports/antenna_grt.rpt
 
