@@ -1,4 +1,4 @@
-.PHONY: checks checks-rtl checks-reset checks-loop checks-scan checks-hold checks-clock checks-floorplan checks-faults
+.PHONY: checks checks-rtl checks-reset checks-loop checks-handshake checks-scan checks-hold checks-clock checks-floorplan checks-faults
 
 # Database on which hold repair's share of the cell area is measured.
 HOLD_DB ?= $(BUILD_DIR)/6_final.odb
@@ -6,8 +6,8 @@ HOLD_DB ?= $(BUILD_DIR)/6_final.odb
 # Routed database whose clock trees are measured.
 CLOCK_DB ?= $(BUILD_DIR)/6_final.odb
 
-checks: checks-reset checks-loop checks-scan checks-hold checks-clock checks-floorplan
-checks-rtl: checks-reset checks-loop
+checks: checks-reset checks-loop checks-handshake checks-scan checks-hold checks-clock checks-floorplan
+checks-rtl: checks-reset checks-loop checks-handshake
 
 # RESET WITH UNKNOWN STARTING STATE
 checks-reset:
@@ -16,6 +16,10 @@ checks-reset:
 # ADAPTATION LOOP LATENCY
 checks-loop:
 	python3 checks/loop_latency.py --record
+
+# RING HANDSHAKE UNDER RESETS
+checks-handshake:
+	python3 checks/handshake_probe.py --record
 
 # SCAN FLUSH THROUGH EVERY CHAIN
 checks-scan:

@@ -10,7 +10,7 @@ CASES = common.ROOT / "tests" / "cases"
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
 
 parser = argparse.ArgumentParser()
-parser.add_argument("checks", nargs="*", default=["reset", "loop", "scan", "hold", "clock"])
+parser.add_argument("checks", nargs="*", default=["reset", "loop", "handshake", "scan", "hold", "clock"])
 parser.add_argument("--hold-db", default=str(common.ROOT / "build" / "jeddah_eq" / "6_final.odb"))
 parser.add_argument("--clock-db", default=str(common.ROOT / "build" / "jeddah_eq" / "6_final.odb"))
 parser.add_argument("--out", default=str(common.BUILD / "faults"))
@@ -53,6 +53,12 @@ def loop_case():
     return ["python3", "checks/loop_latency.py", "--rtl", str(rtl), "--out", str(out / "loop" / "run")], text
 
 
+def handshake_case():
+    patch, text = expected("handshake_faults")
+    rtl = spoiled_rtl("handshake", patch)
+    return ["python3", "checks/handshake_probe.py", "--rtl", str(rtl), "--out", str(out / "handshake" / "run")], text
+
+
 def scan_case():
     spoiler, text = expected("scan_faults")
     folder = out / "scan"
@@ -93,7 +99,8 @@ def clock_case():
 
 # DEMONSTRATIONS
 # Each check must fail on its spoiled input, and for the reason that the case expects.
-cases = {"reset": reset_case, "loop": loop_case, "scan": scan_case, "hold": hold_case, "clock": clock_case}
+cases = {"reset": reset_case, "loop": loop_case, "handshake": handshake_case, "scan": scan_case, "hold": hold_case,
+         "clock": clock_case}
 failed = 0
 out.mkdir(parents=True, exist_ok=True)
 for name in args.checks:

@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before any design work, by review
      - high
      - A ring reset alone cleared the core's last-seen toggle and the request synchronizer asynchronously and with skew, so their compare could pulse at a ``clk`` edge. The unreset frame copy then reloaded from a frame that the same reset was clearing, after the sequencer had accepted a tap write from it. A core reset alone did the same to the ring's response compare, so the host could read a done frame with wrong data.
      - No flop is cleared by the other domain's reset. Each side sees that reset as a synchronized level (``STATUS.READY``, the ring's released reset), clears its own end on its own clock, and acts on a toggle edge one cycle after it appears, only while the level is still high. The command frame and the response hold have no reset.
-     - ``ring_reset`` and ``core_reset``: each reset alone after odd and even command counts and during a tap access. Zero-delay simulation cannot show reset skew, so the case is closed by structure: no ``eq_ring`` flop has the other domain's reset.
+     - ``ring_reset`` and ``core_reset``: each reset alone after odd and even command counts and during a tap access. Zero-delay simulation cannot show reset skew, so the case is closed by structure: no ``eq_ring`` flop has the other domain's reset. ``make checks-handshake`` adds that skew in a model of ``eq_sync`` whose reset arrives late and whose first stage can resolve either way, runs ``eq_ring`` under random and directed resets of both domains, and fails on a command that runs twice, runs from a frame that was never loaded, changes under the sequencer or is answered with the wrong data or flags.
    * - R12
      - medium
      - The tap-write flops sat in the update group. Closing its gate at a freeze could leave port 0 selected on tap 15 while port 1 read it, or leave an update pending that later overwrote a host value.

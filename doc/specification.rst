@@ -433,6 +433,24 @@ The block is one flat level, ``jeddah_eq``. The sizes below are derived from the
 - Two rows of four macros need 4 x 479.78 = 1,919 um plus three gaps of 60 to 120 um, at most 2,279 um, which leaves at least 68 um on each side of the 2,416 um width.
 - Each row sits about 100 um inside its core edge, because the SRAM has pins on both its top (port 1) and bottom (port 0) edges. The middle band is then 1,725 - 2 x 397.5 - 2 x 100 = 730 um.
 
+The outline was fixed at RTL freeze (fd6e74f) from that commit's synthesis, and it no longer follows the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cell area, macros aside
+     - 470,744 um2 as read by the floorplan stage (72,635 cells)
+   * - core, at 48% and 1.4 to 1, on the site and row grid
+     - 2,413.16 x 1,724.48 um (47.97%, 1.399 to 1)
+   * - die, with 10 um around the core (10.12 and 10.88 um on the grids)
+     - 2,433.40 x 1,746.24 um, 4.249 mm2
+   * - macro rows, lower edge
+     - 92.48 um (south) and 1,234.88 um (north)
+
+The rows are not exactly 100 um inside the core. The global router leaves almost no vertical capacity in a routing tile (6.9 um, counted from the die origin) that a macro edge enters by more than about half a micron, and the port-1 data pins must leave through that tile. Each row therefore sits where its port-1 edge enters its tile by at most 0.5 um, nearest its 100 um target. The south edge enters by 0.08 um and the north by 0.22 um, so the south outer channel is 81.6 um and the north one 103 um.
+
 .. code-block:: text
 
                        north: ring and scan pins
