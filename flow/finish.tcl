@@ -12,6 +12,20 @@ density_fill -rules flow/fill.json
 # SUPPLIES
 global_connect
 
+# NET NAMES
+# The clock-tree stage's inserted buffers and their nets are numbered from one counter, so a net can take
+# the name of a cell, which a Verilog netlist does not allow. Such a net gets a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from cells of the same name"
+
 # FINAL VIEWS
 # Cells without signal pins (taps, fill) stay out of the logical netlist.
 set physical_only {}
