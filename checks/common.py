@@ -118,12 +118,13 @@ def commit(paths=("rtl", "design.json")):
 # RESULT TABLE
 # One row per check, replaced on each run.
 def record(check, passed, figure, source):
+    note = "# Written by the checks in checks/ and scripts/ when run with --record."
     header = f"{'check':<16} {'result':<6} {'figure':<40} input"
     rows = {}
     if RESULTS.exists():
-        for line in RESULTS.read_text().splitlines()[2:]:
-            if line.strip():
+        for line in RESULTS.read_text().splitlines():
+            if line.strip() and not line.startswith(("#", "check ", "---")):
                 rows[line.split()[0]] = line
     rows[check] = f"{check:<16} {'pass' if passed else 'FAIL':<6} {figure:<40} {source}"
     RESULTS.parent.mkdir(parents=True, exist_ok=True)
-    RESULTS.write_text("\n".join([header, "-" * len(header)] + [rows[name] for name in sorted(rows)]) + "\n")
+    RESULTS.write_text("\n".join([note, header, "-" * len(header)] + [rows[name] for name in sorted(rows)]) + "\n")

@@ -229,7 +229,9 @@ def main():
     text = table(figures) + "\n" if figures else ""
     out = ROOT / args.out
     out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text(text + "::\n\n" + "".join(f"    {line}\n" for line in verdict))
+    title = "Clock trees"
+    source = f"Written by scripts/clock_report.py (make checks-clock) from {Path(args.odb).name}.\n\n"
+    out.write_text(f"{title}\n{'=' * len(title)}\n\n{source}" + text + "\n::\n\n" + "".join(f"    {line}\n" for line in verdict))
     sys.stdout.write(text + "".join(f"{line}\n" for line in verdict))
 
     if args.record:

@@ -30,7 +30,7 @@ first = instance(members[0])
 feed = re.search(r"\.SCD\(([^()]*?)\s*\)", first.group(1)).group(1)
 second = instance(members[1])
 pins = second.group(1)
-rewired = re.sub(r"\.SCD\(([^()]*?)\s*\)", f".SCD({feed} )", pins, count=1)
+rewired = re.sub(r"\.SCD\(([^()]*?)\s*\)", lambda match: f".SCD({feed} )", pins, count=1)
 text = text[:second.start(1)] + rewired + text[second.end(1):]
 spoiled.write_text(text)
 print(f"break_chain: {members[1]} now takes its scan input from {feed.strip()}")
