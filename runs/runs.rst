@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Setup figures are at ss_100C_1v60 in mode func with 5% OCV and
 0.38 ns of setup uncertainty. Before the clock tree they rest on ideal clocks and placement estimates of the
 wires, and every SRAM figure rests on the typical-only SRAM view, so those figures are estimates. Cell area
-leaves out macros and tap cells.
+leaves out macros and tap cells. Run 6's figures are the flow's own after clock-tree repair. Run 7's timing
+figures are sign-off's, with extracted parasitics, and hold is the worst over the corners (ff_n40C_1v95).
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +70,24 @@ leaves out macros and tap cells.
      -
      -
      - 04_clock_tree_global_route.rst
+   * - 6
+     - 4304470
+     - clock tree and global route (``make route``), stopped at global route
+     - +0.06
+     -
+     - +0.10
+     - 18
+     -
+     -
+     - 05_route_trial.rst
+   * - 7
+     - fd6e74f
+     - GDS and a whole sign-off run (flow of 067472e and d0bff3b)
+     - +0.285
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 581,727
+     - 06_first_full_pass.rst
+
