@@ -97,9 +97,9 @@ The failures::
 - The capacitance misses are small. The last ``repair_design`` ran on global-route estimates, and detailed routing added wire.
 - The flow has no port-buffer step, so 11 ports reach a flop or a gate directly.
 - The ``rtl`` miss is reported only in cycle 0 and only on lane 3's tap-bank port-1 address. Every proof item of the same check passes, and so do gatesim and equiv. We have not found the cause, and the row stays open.
-- ``record`` needs ``runs/signoff.csv``, which a run with ``--record`` writes.
+- ``record`` needs ``runs/signoff.csv``. ``signoff run --only bench,size,placement,routing,power,slack,record --record`` on the same database then wrote it (12 figures, equal to the whole run's).
 
-Each miss stands in ``signoff/pending``. The own checks on the same database all pass (``runs/checks.txt``, ``runs/clock_tree.rst``).
+The other misses stand in ``signoff/pending``, and a run of ``--only electrical,antenna`` afterwards reported them as open. The own checks on the same database all pass (``runs/checks.txt``, ``runs/clock_tree.rst``).
 
 Not run
 -------

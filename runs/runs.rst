@@ -6,6 +6,7 @@ One row for each run that decided something. Setup figures are at ss_100C_1v60 i
 wires, and every SRAM figure rests on the typical-only SRAM view, so those figures are estimates. Cell area
 leaves out macros and tap cells. Run 6's figures are the flow's own after clock-tree repair. Run 7's timing
 figures are sign-off's, with extracted parasitics, and hold is the worst over the corners (ff_n40C_1v95).
+``runs/signoff.csv`` holds the main figures of run 7 as ``signoff run --record`` wrote them.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ The picture is the routed design of run 7 (RTL fd6e74f, flow as of d0bff3b): the
 
 ## Status
 
-Revision A is not signed off. The first full pass is built: the frozen RTL went from synthesis to GDS with the committed flow (run 7), and a whole `signoff run` judged every check in both modes at the slow, typical and fast corners. Setup and hold are met at every corner in both modes. The run ended SIGNOFF FAIL on four checks (`rtl`, `antenna`, `electrical`, `record`), which now stand in [signoff/pending](signoff/pending) and below. DRC and LVS of the GDS pass.
+Revision A is not signed off. The first full pass is built: the frozen RTL went from synthesis to GDS with the committed flow (run 7), and a whole `signoff run` judged every check in both modes at the slow, typical and fast corners. Setup and hold are met at every corner in both modes. The run ended SIGNOFF FAIL on four checks (`rtl`, `antenna`, `electrical`, `record`). The first three now stand in [signoff/pending](signoff/pending), and `record` has its file (see below). DRC and LVS of the GDS pass.
 
 The RTL is frozen at fd6e74f. The die outline was fixed there from that commit's synthesized area at 48% starting utilization and 1.4:1: die 2,433.40 x 1,746.24 um (4.249 mm2), core 2,413.16 x 1,724.48 um. Later RTL changes need a reason from a report, a review or a failing test. Revision B (the hold-and-slew ECO) has not been started.
 
@@ -42,7 +42,7 @@ What is open, in [signoff/pending](signoff/pending) and above:
 - Electrical limits (sign-off `electrical`): the `test_mode` net, held constant by case analysis in both modes, was never buffered and reaches 4.29 ns of transition at ss; 9 drivers exceed their capacitance limit on extracted wires; 11 ports meet logic without a buffer. Each needs a flow step or an ECO on the routed database ([run record](runs/06_first_full_pass.rst)).
 - Sign-off `rtl`: the random comparison reports 94 differences in cycle 0 on lane 3's tap-bank port-1 address pins. The proof items pass, and so do gate-level simulation of every bench run on the final netlist and the equivalence of the final and synthesized netlists. The cause is not yet found.
 - Sign-off `antenna`: one net into an SRAM data input still breaks the side-area ratio after three rounds of routed-wire diodes.
-- Sign-off `record`: `runs/signoff.csv` does not exist yet. A run with `--record` writes it; the whole run above was made without.
+- Sign-off `record` failed in the whole run because `runs/signoff.csv` did not exist. It was then written by `signoff run --only bench,size,placement,routing,power,slack,record --record` on the same database, with the same figures, and the next whole run compares against it.
 - The bench's ten runs took 37.2 s together in the sign-off run, on a loaded machine, against sign-off's 40 s.
 - `make signoff` has not yet been run in one piece from a clean checkout. Its parts were run on one build: `make gds`, `make views checks checks-faults`, and `signoff run`.
 - Review finding R6: the placement does not keep the SRAM port registers and read-data capture flops beside their pins (326 of 346 port registers are more than 100 um from their clock pin, and 143 of 320 capture flops more than 50 um from their data pin, `make check_floorplan` in CI). Timing is met without it.
