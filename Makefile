@@ -114,10 +114,26 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
 # SIGN-OFF
-# The whole flow to GDS and the hand-off views, the project's own checks with their spoiled inputs, and
-# every check of sign-off.
-signoff: $(BUILD_DIR)/6_final.gds views checks checks-faults
-	signoff run signoff/$(DESIGN).toml
+# Both revisions to GDS and views, every own check with its spoiled inputs, and every check of sign-off
+# for each revision, with the figures recorded. The parts run on after a failure, so that one miss hides
+# no other, and make fails at the end if any part failed.
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff-a signoff-b own-checks own-checks-a own-checks-b
+signoff:
+	$(MAKE) --no-print-directory --keep-going signoff-a signoff-b own-checks
+
+signoff-a: $(BUILD_DIR)/6_final.gds views
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record
+
+signoff-b: revb revb-views
+	signoff run signoff/$(DESIGN)_b.toml -j $(SIGNOFF_CORES) --record
+
+own-checks: own-checks-a own-checks-b
+
+own-checks-a: checks checks-faults reports reports-faults
+
+own-checks-b: revb-size revb-timing revb-checks revb-faults
 
 # TIMING AT PLACEMENT
 timing: $(BUILD_DIR)/reports/3_place.timing.txt

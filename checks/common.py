@@ -1,3 +1,4 @@
+import fcntl
 import hashlib
 import json
 import os
@@ -118,6 +119,14 @@ def commit(paths=("rtl", "design.json")):
 # RESULT TABLE
 # One row per check, replaced on each run.
 def record(check, passed, figure, source):
+    # Checks run side by side under make -j, so the table is read and written under a lock.
+    BUILD.mkdir(parents=True, exist_ok=True)
+    with open(BUILD / "record.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        _record(check, passed, figure, source)
+
+
+def _record(check, passed, figure, source):
     note = "# Written by the checks in checks/ and scripts/ when run with --record."
     header = f"{'check':<16} {'result':<6} {'figure':<40} input"
     rows = {}

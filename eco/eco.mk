@@ -60,33 +60,53 @@ $(B_BUILD_DIR)/0_start.max.spef $(B_BUILD_DIR)/0_start.min.spef &: $(B_STAMPS)/e
 	$(call b_extract,$(B_BUILD_DIR)/0_start.odb,0)
 
 # REPAIR AND ROUTING
+# A route that stops on a pin without an access point (DRT-1231) is run again with that pin listed, at
+# most three times in all. Arguments: round, starting database, database written.
+define b_route
+@mkdir -p $(B_BUILD_DIR)/logs $(B_BUILD_DIR)/reports
+@rm -f $(B_BUILD_DIR)/reports/access_pins_$(1).txt
+@for attempt in 1 2 3; do \
+    echo "5_eco_$(1): attempt $$attempt started $$(date +%H:%M:%S)"; \
+    if $(B_ENV) ECO_ROUND=$(1) ECO_START=$(2) ECO_OUT=$(3).tmp \
+        $(OPENROAD) -log $(B_BUILD_DIR)/logs/5_eco_$(1)_$$attempt.log eco/eco.tcl > /dev/null 2>&1; then \
+        grep -h '^eco:' $(B_BUILD_DIR)/logs/5_eco_$(1)_$$attempt.log; exit 0; fi; \
+    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(B_BUILD_DIR)/logs/5_eco_$(1)_$$attempt.log); \
+    if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then tail -n 30 $(B_BUILD_DIR)/logs/5_eco_$(1)_$$attempt.log >&2; exit 1; fi; \
+    echo "$$pins" >> $(B_BUILD_DIR)/reports/access_pins_$(1).txt; \
+done
+mv -f $(3).tmp $(3)
+endef
+
+# The first round repairs on revision A's extracted parasitics.
 $(B_STAMPS)/eco.sum: FORCE | $(B_BUILD_DIR)/0_start.max.spef
 	$(call digest,$(B_BUILD_DIR)/0_start.odb $(B_BUILD_DIR)/0_start.max.spef $(B_BUILD_DIR)/0_start.min.spef \
 	    eco/eco.tcl flow/setup.tcl $(SDC_FUNC) $(B_SDC_FUNC))
 
-# A route that stops on a pin without an access point (DRT-1231) is run again with that pin listed, at
-# most three times in all.
 $(B_BUILD_DIR)/5_route.odb: $(B_STAMPS)/eco.sum
-	@mkdir -p $(B_BUILD_DIR)/logs $(B_BUILD_DIR)/reports
-	@rm -f $(B_BUILD_DIR)/reports/access_pins.txt
-	@for attempt in 1 2 3; do \
-	    echo "5_eco: attempt $$attempt started $$(date +%H:%M:%S)"; \
-	    if $(B_ENV) $(OPENROAD) -log $(B_BUILD_DIR)/logs/5_eco_$$attempt.log eco/eco.tcl > /dev/null 2>&1; then \
-	        grep -h '^eco:' $(B_BUILD_DIR)/logs/5_eco_$$attempt.log; exit 0; fi; \
-	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(B_BUILD_DIR)/logs/5_eco_$$attempt.log); \
-	    if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then tail -n 30 $(B_BUILD_DIR)/logs/5_eco_$$attempt.log >&2; exit 1; fi; \
-	    echo "$$pins" >> $(B_BUILD_DIR)/reports/access_pins.txt; \
-	done
-	mv -f $(B_BUILD_DIR)/5_route.tmp.odb $@
+	$(call b_route,1,$(B_BUILD_DIR)/0_start.odb,$@)
+
+# The second round repairs what routing left, on the first round's extracted parasitics.
+$(B_STAMPS)/extract_route.sum: FORCE | $(B_BUILD_DIR)/5_route.odb
+	$(call digest,$(B_BUILD_DIR)/5_route.odb eco/extract.tcl)
+
+$(B_BUILD_DIR)/5_route.max.spef $(B_BUILD_DIR)/5_route.min.spef &: $(B_STAMPS)/extract_route.sum
+	$(call b_extract,$(B_BUILD_DIR)/5_route.odb,5)
+
+$(B_STAMPS)/eco_routed.sum: FORCE | $(B_BUILD_DIR)/5_route.max.spef
+	$(call digest,$(B_BUILD_DIR)/5_route.odb $(B_BUILD_DIR)/5_route.max.spef $(B_BUILD_DIR)/5_route.min.spef \
+	    eco/eco.tcl flow/setup.tcl $(SDC_FUNC) $(B_SDC_FUNC))
+
+$(B_BUILD_DIR)/5_3_repair.odb: $(B_STAMPS)/eco_routed.sum
+	$(call b_route,2,$(B_BUILD_DIR)/5_route.odb,$@)
 
 # FILL AND FINAL VIEWS
 # Revision A's own finish script, on revision B's folder. It reads the database that A's ECO stage
 # writes, so B's routed database stands in under that name.
-$(B_STAMPS)/finish.sum: FORCE | $(B_BUILD_DIR)/5_route.odb
-	$(call digest,$(B_BUILD_DIR)/5_route.odb flow/finish.tcl flow/fill.json flow/setup.tcl)
+$(B_STAMPS)/finish.sum: FORCE | $(B_BUILD_DIR)/5_3_repair.odb
+	$(call digest,$(B_BUILD_DIR)/5_3_repair.odb flow/finish.tcl flow/fill.json flow/setup.tcl)
 
 $(B_BUILD_DIR)/6_final.odb: $(B_STAMPS)/finish.sum
-	cp $(B_BUILD_DIR)/5_route.odb $(B_BUILD_DIR)/5_2_eco.odb
+	cp $(B_BUILD_DIR)/5_3_repair.odb $(B_BUILD_DIR)/5_2_eco.odb
 	$(call b_stage,6_final,flow/finish.tcl,finish)
 	mv -f $(B_BUILD_DIR)/6_final.tmp.odb $@
 

@@ -1,10 +1,17 @@
-read_db $::env(BUILD_DIR)/0_start.odb
+set round $::env(ECO_ROUND)
+set start_db $::env(ECO_START)
+read_db $start_db
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-read_spef -corner slow $::env(BUILD_DIR)/0_start.max.spef
-read_spef -corner fast $::env(BUILD_DIR)/0_start.min.spef
 set block [ord::get_db_block]
+
+# PARASITICS
+# Nets that the repair splits get placement estimates, and every other net keeps its extracted parasitics.
+# Without the estimates a new net has no wire at all, and the first trial put a clkbuf_1 on a 410 um scan link.
+estimate_parasitics -placement
+read_spef -corner slow [file rootname $start_db].max.spef
+read_spef -corner fast [file rootname $start_db].min.spef
 
 # STARTING CELLS
 set start_master [dict create]
@@ -36,6 +43,9 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set_dont_use [get_lib_cells [lmap name $sequential { string cat */ $name }]]
+
+# Clock cells stay out of logic repair, as in revision A's ECO stage.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkinv* */sky130_fd_sc_hd__clkbuf*}]
 
 # FILL OUT
 remove_fillers
@@ -72,13 +82,15 @@ repair_timing -hold -hold_margin 0.02 -max_buffer_percent 3
 # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell ahead of its pin.
 set leftover [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
 set index 0
+set mended 0
 foreach path $leftover {
   set pin [get_full_name [$path pin]]
+  while {[$block findInst hold_eco$index] ne "NULL"} { incr index }
   insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
     -buffer_name hold_eco$index -net_name hold_eco_net$index
-  incr index
+  incr mended
 }
-puts "eco: $index hold endpoints mended by hand"
+puts "eco: $mended hold endpoints mended by hand"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -107,6 +119,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells added or resized"
+
+# NOTHING TO DO
+# A later round that finds no miss on the routed parasitics leaves the database as it came.
+if {![llength $changed]} {
+  puts "eco: round $round changed nothing"
+  write_db $::env(ECO_OUT)
+  exit
+}
 
 # LEGALIZATION
 # Unchanged cells are locked, so only new and resized cells move. These keep a site clear on either side,
@@ -143,7 +163,7 @@ puts "eco: [dict size $nets] nets to reroute"
 # PINS WITHOUT ACCESS
 # The router can stop on a pin of an untouched net that has lost its access point (DRT-1231), and the
 # session then ends. The make rule lists such pins and runs the stage again, and their nets are rerouted too.
-set access_pins $::env(BUILD_DIR)/reports/access_pins.txt
+set access_pins $::env(BUILD_DIR)/reports/access_pins_$round.txt
 if {[file exists $access_pins]} {
   set file [open $access_pins]
   foreach pin_name [split [string trim [read $file]] \n] {
@@ -179,4 +199,4 @@ check_antennas -report_file $::env(BUILD_DIR)/reports/antenna_route.rpt
 puts "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
 
 global_connect
-write_db $::env(BUILD_DIR)/5_route.tmp.odb
+write_db $::env(ECO_OUT)
