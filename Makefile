@@ -123,17 +123,25 @@ SIGNOFF_CORES ?= 4
 signoff:
 	$(MAKE) --no-print-directory --keep-going signoff-a signoff-b own-checks
 
-signoff-a: $(BUILD_DIR)/6_final.gds views
+# Revision A's views are made once its GDS stands.
+ifeq ($(BUILD_DIR),build/$(DESIGN))
+$(STAMPS)/views.sum: | $(BUILD_DIR)/6_final.gds
+endif
+
+signoff-a: views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record
 
-signoff-b: revb revb-views
+signoff-b: revb
+	$(MAKE) --no-print-directory revb-views
 	signoff run signoff/$(DESIGN)_b.toml -j $(SIGNOFF_CORES) --record
 
 own-checks: own-checks-a own-checks-b
 
-own-checks-a: checks checks-faults reports reports-faults
+own-checks-a: views
+	$(MAKE) --no-print-directory --keep-going checks checks-faults reports reports-faults
 
-own-checks-b: revb-size revb-timing revb-checks revb-faults
+own-checks-b: revb
+	$(MAKE) --no-print-directory --keep-going revb-size revb-timing revb-checks revb-faults
 
 # TIMING AT PLACEMENT
 timing: $(BUILD_DIR)/reports/3_place.timing.txt
