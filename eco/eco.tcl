@@ -6,13 +6,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 
-# PARASITICS
-# Nets that the repair splits get placement estimates, and every other net keeps its extracted parasitics.
-# Without the estimates a new net has no wire at all, and the first trial put a clkbuf_1 on a 410 um scan link.
-estimate_parasitics -placement
-read_spef -corner slow [file rootname $start_db].max.spef
-read_spef -corner fast [file rootname $start_db].min.spef
-
 # STARTING CELLS
 set start_master [dict create]
 foreach inst [$block getInsts] {
@@ -52,6 +45,13 @@ remove_fillers
 foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
 }
+
+# PARASITICS
+# Nets that the repair splits get placement estimates, and every other net keeps its extracted parasitics.
+# Without the estimates a new net has no wire at all, and run 8's ECO put a clkbuf_1 on a 410 um scan link.
+estimate_parasitics -placement
+read_spef -corner slow [file rootname $start_db].max.spef
+read_spef -corner fast [file rootname $start_db].min.spef
 
 # ROUTING SETTINGS
 set_routing_layers -signal met1-met4 -clock met3-met4
