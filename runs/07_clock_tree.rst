@@ -171,3 +171,31 @@ Not checked
 - No global or detailed route, extraction or sign-off has run on the new tree.
 - ``make checks-clock`` on run 7's routed database now fails against the derived targets (``runs/clock_tree.rst``).
 - The next placement puts each SRAM's port registers beside the macro pins and buffers the control nets, which changes the leaves and the gates' positions.
+
+Routed tree of run 8
+--------------------
+
+Run 8 built this stage on its own placement (SRAM port registers beside the macro pins) and routed it. The routed tree misses the targets by more than the stage's figures did: skew 1.074 ns and mean insertion 3.44 ns at ss (``runs/clock_tree.rst``). ``scripts/clock_sinks.py`` traced each ``clk`` sink of run 8's final database back to the port at ss, with sign-off's extracted parasitics and the SDC's derates, and grouped the sinks by their leaf buffer (5,599 sinks on 856 leaves).
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment at ss
+     - arrival or delay (ns)
+   * - root buffer beside the west pin (output)
+     - 0.54
+   * - trunk to the register tree's root in the middle (output)
+     - 1.20
+   * - leaves' parents, four levels below the root, earliest to latest
+     - 2.63 to 3.53
+   * - leaf stage (parent output to leaf output), 144 leaves near 0.3, 430 near 0.4, 11 at 0.85 or more
+     - 0.27 to 1.06
+   * - flops, earliest to latest
+     - 2.99 to 4.07
+
+Two causes make most of the spread:
+
+- The latest flops are SRAM port registers along a macro edge, for example lane 2's ``tap_write_data`` registers at y = 1,640 um (4.07 ns). The stage split their leaves and moved the new leaf buffers to the registers, but the buffers stay on their old parent net. ``clkbuf_5_10_0_clk_root7539`` at (609, 1373) then drives 15 loads, some of them leaves 400 to 520 um away, and the leaf stage behind that net takes 1.0 to 1.06 ns against 0.3 to 0.4 ns elsewhere.
+- The parents of the leaves arrive over 0.9 ns. The gated trees end early (lane 1's MAC-gate tree at 2.63 ns, its flops at 2.99 ns), the register tree's branches end between 2.8 and 3.5 ns, and the ECO stage's clock repeater (``clock_repeater8697``, for a leaf net over the slew limit) puts one branch at 3.53 ns.
+
+A tree that meets the targets needs each split leaf to get a parent of its own near it, the gated and free branches balanced at the leaves' parents rather than at the gates, and no repeater added after the tree. These are not in this release: revision B freezes the tree of revision A, and the release was built with the tree as above. The clock-tree class stays open.

@@ -1,4 +1,4 @@
-.PHONY: reports report-diodes report-sram-pins report-control-slew reports-faults
+.PHONY: reports report-diodes report-sram-pins report-control-slew report-clock-sinks reports-faults
 
 REPORTS := $(BUILD_DIR)/reports
 
@@ -23,6 +23,12 @@ report-control-slew: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(DESIGN).lef
 	@mkdir -p $(REPORTS)
 	python3 scripts/control_slew_report.py $(BUILD_DIR)/6_final.odb --func-sdc $(SDC_FUNC) --shift-sdc $(SDC_SHIFT) \
 	    --sram-lib $(SRAM_LIB) --spef $(REPORT_SPEF) --out $(REPORTS)/control_slew.txt
+
+# CLOCK SINKS LEAF BY LEAF
+report-clock-sinks: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(DESIGN).lef
+	@mkdir -p $(REPORTS)
+	python3 scripts/clock_sinks.py --odb $(BUILD_DIR)/6_final.odb --spef $(REPORT_SPEF) --sdc $(SDC_FUNC) \
+	    --sram-lib $(SRAM_LIB) --out $(REPORTS)/clock_sinks.txt
 
 # SPOILED INPUTS
 # Every report must fail on its spoiled copy of the database and on a missing one.
