@@ -131,25 +131,20 @@ foreach bterm $ports {
 }
 
 # CLOCK NET SLEW
-# repair_design leaves clock nets alone. Where a clock net misses the slew limit at ss, its loads over the
-# limit less the repair margin get a clkbuf_16 of their own at their centroid. Run 8 had one leaf-level
-# net from the middle band around a macro into the south channel at 1.93 ns. Timing repair below takes up
-# the latency that the repeater adds.
+# repair_design leaves clock nets alone. Revision B freezes this tree and holds every net to 1.0 ns, so a
+# clock net with loads over 0.85 ns at ss (B's limit less the 15% margin of B's repair) gets a clkbuf_16
+# at the centroid of those loads. Run 8 had two such nets, one at 1.93 ns into the south channel and one
+# at 1.00 ns into split leaves along a macro edge. Timing repair below takes up the latency that a
+# repeater adds.
+set clock_slew_limit 0.85
 set clock_nets {}
-set slew_report $reports/eco_clock_slew.rpt
-report_check_types -scenes slow -max_slew -violators -max_count 100000 > $slew_report
-set report [open $slew_report]
-while {[gets $report line] >= 0} {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line match name]} continue
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-  set net [get_nets -of_objects $pin]
-  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+foreach net [get_nets -hierarchical *] {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
     if {[regexp {__clk(buf|inv)_} [get_property [get_cells -of_objects $driver] ref_name]]} {
       dict set clock_nets [get_full_name $net] $net
     }
   }
 }
-close $report
 set repeaters 0
 dict for {name net} $clock_nets {
   set far {}
@@ -157,7 +152,7 @@ dict for {name net} $clock_nets {
   set y 0
   foreach load [get_pins -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $load]
-    if {[get_property $load slew_max] > 1.5 * 0.8 && ![string match *__diode_* [get_property $cell ref_name]]} {
+    if {[get_property $load slew_max] > $clock_slew_limit && ![string match *__diode_* [get_property $cell ref_name]]} {
       lappend far $load
       lassign [[sta::sta_to_db_inst $cell] getLocation] load_x load_y
       set x [expr {$x + $load_x}]
@@ -169,7 +164,7 @@ dict for {name net} $clock_nets {
   set location [list [expr {$x / [llength $far] / double($micron)}] [expr {$y / [llength $far] / double($micron)}]]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $far -location $location \
     -buffer_name clock_repeater -net_name clock_repeater_net
-  puts "eco: clock net $name, [llength $far] loads over 1.2 ns moved behind a repeater at $location"
+  puts "eco: clock net $name, [llength $far] loads over $clock_slew_limit ns moved behind a repeater at $location"
   incr repeaters
 }
 puts "eco: $repeaters clock repeaters"
