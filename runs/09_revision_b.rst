@@ -152,9 +152,43 @@ DRC (0 violations), LVS, ``rtl``, gatesim, IR (power 144.3 mW) and mutants pass 
 
 The slew, capacitance and hold misses are listed in ``signoff/pending`` with their cause. ``record`` needs a row for revision B, which is written once B's figures are final.
 
+Second round
+------------
+
+Two causes lay behind the thirteen nets. The script read the extracted parasitics without placement estimates first, so a net that the repair split had no wire at all. The worst net shows it: ``lane[1].u_lane/wire8835`` is a ``clkbuf_1`` that the repair put beside its driver at (1920, 84) um to drive a single scan input 413 um away, and it reached 1.98 ns and 107 fF once routed. The repair also had the clock cells, which revision A's ECO stage keeps out of logic repair. The script now estimates every net from placement before it reads the extracted parasitics, and keeps ``clkinv`` and ``clkbuf`` out of the repair, as revision A's ECO stage does.
+
+What routing still changes is taken up by a second round of the same script (``ECO_ROUND=2``) on B's routed database and its own extraction. It changes nothing and writes the database as it came if it finds no miss. ``make revb`` now runs round 1, the extraction of its routed database, round 2 and the finish.
+
+We tried both rounds on run 8's database at 4 threads, as the make rules run them but by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - changes
+     - slew over 1.0 ns at ss
+     - hold at ff, 60 ps
+     - setup at ss
+   * - round 1 (run 8's trial, for comparison)
+     - 494 resized, 143 added
+     - 13 nets (worst 1.985 ns)
+     - -0.052 ns
+     - +0.392 ns
+   * - round 1
+     - 483 resized, 128 buffers, 1 hold buffer
+     - 2 nets (1.009 and 1.006 ns)
+     - -0.022 ns
+     - +0.391 ns
+   * - round 2
+     - 24 resized, 12 buffers, 2 hold buffers (38 cells, 91 nets rerouted, 10 minutes)
+     - 1 net (1.006 ns)
+     - +0.035 ns
+     - +0.603 ns
+
+Both detailed routes ended with 0 violations and no antenna miss on a rerouted net. The net that remains is ``clknet_5_10_0_clk_root7539``, a net of revision A's clock tree, which revision B must leave as it is. Its driver at (609, 1373) um reaches leaf buffers that the clock-tree stage split and moved to the SRAM port registers along a macro edge, 400 to 520 um away, and 11 of its 14 loads exceed 0.85 ns at ss. Revision A's ECO stage had repaired only clock nets over A's 1.5 ns limit. It now gives a repeater to every clock net with loads over 0.85 ns at ss (B's limit less its 15% margin), so that the tree that B freezes already meets B's limit. On run 8's routed database that rule finds two nets, this one (11 loads) and the south-channel net that it already mended (13 loads).
+
 Not run
 -------
 
 - On run 7's database the stages ran by hand with the committed scripts. On run 8's database they ran through ``make revb``.
-- ``make revb-views`` has not run on a B database.
 - Shift-mode hold is repaired only through the functional constraints, whose hold checks cover the scan inputs too. The sizing found the same worst hold in both modes.
