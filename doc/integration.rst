@@ -102,13 +102,13 @@ Clocks and resets
    * - ``clk``
      - 12.66 ns (79 MHz)
      - everything but the ring shift register
-     - 3.28 / 1.84 / 1.22 ns
+     - 3.28 / 1.85 / 1.23 ns
    * - ``ring_clk``
      - 80 ns (12.5 MHz), asynchronous to ``clk``
      - ring shift register
      - 1.55 / 0.88 / 0.59 ns
 
-The insertion delays are the mean clock arrival at the registers of run 8's routed database, without derates, as ``make views`` reports it. Port budgets count from this arrival, and the chip must clock our neighbors' port registers close to it.
+The insertion delays are the mean clock arrival at the registers of run 9's routed database of revision A, without derates, as ``make views`` reports it. Revision B keeps the tree, and its figures differ by less than 10 ps. Port budgets count from this arrival, and the chip must clock our neighbors' port registers close to it.
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain. Each must reach its synchronizers within 12.66 ns.
 
@@ -201,7 +201,7 @@ In functional mode ``test_mode`` and ``scan_en`` must be held low. With ``test_m
      - ``ring_clk``
      - 97
 
-Every flop except the synchronizer stages is on a chain. The lengths are those of run 8, and the scan shift simulation flushes every chain on the final netlist.
+Every flop except the synchronizer stages is on a chain. The lengths are those of run 9, and the scan shift simulation flushes every chain on the final netlist.
 
 Estimates
 ---------

@@ -1,0 +1,102 @@
+Release run
+===========
+
+Run 9 is one ``make -j3 signoff THREADS=8`` in a clean clone of the repository, with an empty build folder of its own. It built revision A from synthesis to GDS and views, ran every own check with its spoiled inputs and the whole sign-off of A, then built revision B on A's routed database, its views and own checks, and the whole sign-off of B. Both sign-off runs wrote their figures with ``--record``.
+
+The clone started at 293e0b3. Two commits were fast-forwarded into it while it ran, each before any stage that reads the files it changed: 9599666 (``eco/eco.tcl`` only) during synthesis, and 2eaf296 (``flow/eco.tcl``, ``eco/eco.tcl``, a report script and records) while detailed routing ran. The stages before revision A's ECO stage read no file that either commit changed, so every stage ran with the content of 2eaf296, and the figures below belong to that commit. Synthesis to detailed routing reproduced run 8 exactly (546,278 vias after detailed routing in both).
+
+Changes since run 8
+-------------------
+
+- Revision A's ECO stage gives a repeater to every clock net with loads over 0.85 ns at ss, revision B's 1.0 ns limit less the margin of B's repair. Revision B freezes A's tree, and run 8's tree had a net at 1.006 ns at ss that B could not mend (``runs/09_revision_b.rst``). The stage found two such nets, the south-channel net that run 8 had already mended and the net that feeds split leaves along lane 2's macro edge.
+- Revision B's ECO estimates split nets from placement before it reads the extracted parasitics, keeps clock cells out of repair, and runs a second round on its own routed and extracted database.
+- ``make signoff`` builds and signs off both revisions. Its parts run on after a failure, so that one miss hides no other, and it fails at the end if any part failed.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - started
+     - minutes
+   * - synthesis, floorplan, power grid
+     - 20:14
+     - 2
+   * - global placement
+     - 20:16
+     - 16
+   * - placement
+     - 20:32
+     - 3
+   * - clock tree
+     - 20:35
+     - 4
+   * - global route
+     - 20:39
+     - 27
+   * - detailed route
+     - 21:06
+     - 52
+   * - ECO stage (extraction and repair)
+     - 21:58
+     - 19
+   * - finish and GDS
+     - 22:17
+     - 2
+   * - views of A, own checks of A, sign-off of A
+     - 22:18
+     - 59
+   * - revision B, round 1 (two starts, below)
+     - 22:19
+     - 46
+   * - revision B, extraction and round 2
+     - 23:05
+     - 11
+   * - revision B, finish, views, own checks, sign-off
+     - 23:16
+     - @@
+
+Revision A
+----------
+
+``signoff run signoff/jeddah_eq.toml -j 4 --record`` ended::
+
+    SIGNOFF PASS jeddah_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 8
+     - run 9
+   * - setup WNS at ss, func (ns)
+     - +0.463
+     - +0.460
+   * - hold at ff, both modes (ns)
+     - +0.042
+     - +0.066
+   * - worst slew at ss (ns)
+     - 0.40
+     - 0.40
+   * - port skew of ``clk`` at ss, against 0.5 ns
+     - 0.490
+     - 0.488
+   * - placed cells / cell area (um2)
+     - 83,810 / 601,054
+     - 83,820 / 601,169
+   * - power on the workload (mW)
+     - 144.1
+     - 144.1
+   * - IR drop VPWR / VGND (%)
+     - 0.096 / 0.107
+     - 0.096 / 0.107
+   * - DRC, LVS, antenna
+     - 0, 10 of 10, 0 nets
+     - 0, 10 of 10, 0 nets
+   * - mutants (all / control), coverage (lines / branches)
+     - 29 of 30 / 18 of 20, 99.8 / 99.5%
+     - 29 of 30 / 18 of 20, 99.8 / 99.5%
+
+The own checks of A pass and reject their spoiled inputs, except the clock-tree check, which fails as in run 8 (``runs/clock_tree.rst``): ``clk`` skew 1.050 / 0.630 / 0.434 ns and mean insertion 3.44 / 1.94 / 1.29 ns at ss / tt / ff against 0.40 / 0.23 / 0.15 and 2.4 / 1.35 / 0.9. The repeater on the split leaves took 24 ps off the skew at ss. The check still rejects its spoiled input. The reset, loop and handshake checks pass, every scan chain flushes, hold cells are 0.22% of the cell area, and the views (43 items) and the diode, SRAM-pin and control-net reports pass. Each of them rejects its spoiled inputs. The floorplan check is not part of ``make signoff`` and did not run on this database (CI runs it on the global-placement database).

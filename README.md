@@ -4,55 +4,49 @@ Jeddah-EQ is the adaptive equalizer and 4-state trellis detector of an SOQPSK-TG
 
 ![Routed jeddah_eq](runs/layout_route.png)
 
-The picture is the routed design of run 8 (RTL fd6e74f, flow as of 0470c75): the two macro rows with their port-1 edges (red) facing the middle band, where the MAC groups, combiner, detector and error unit sit. Blue marks plain cells and orange flops. The orange rows along every macro edge are the SRAM port registers, placed beside their pins.
+The picture is the routed design of revision A from run 9: the two macro rows with their port-1 edges (red) facing the middle band, where the MAC groups, combiner, detector and error unit sit. Blue marks plain cells and orange flops. The orange rows along every macro edge are the SRAM port registers, placed beside their pins.
 
 ## Status
 
-Revision A passes sign-off: `signoff run signoff/jeddah_eq.toml --record` on run 8 ended SIGNOFF PASS (29 checks passed in both modes at ss, tt and ff; `record` wrote `runs/signoff.csv`). The first whole run on the same database had passed every check but `record`, whose file still held run 7's figures. Two items of the closure are still open. The project's own clock-tree check fails, because the `clk` tree misses the skew and insertion-delay targets that the specification now derives from the timing budget. And run 8 was built stage by stage as fixes landed, so `make signoff` has not run in one piece from a clean checkout. Revision B (the hold-and-slew ECO) was routed to GDS on run 8's database but misses its slew and hold limits, so it is not signed off ([its record](runs/09_revision_b.rst)).
+@@STATUS@@
 
 The RTL is frozen at fd6e74f. The die outline was fixed there from that commit's synthesized area at 48% starting utilization and 1.4:1: die 2,433.40 x 1,746.24 um (4.249 mm2), core 2,413.16 x 1,724.48 um. Later RTL changes need a reason from a report, a review or a failing test. None was made.
 
 The block is one flat level, so the sign-off run times the whole block flat and no hierarchy has to be timed across.
 
-The figures below come from run 8: the RTL of fd6e74f built with the flow as of commit 0470c75 (synthesis to placement on 5a451b1, the clock tree on b06a281), and the sign-off run on that database, unless a row names another run. Run 8 went stage by stage, so `make signoff` has not run in one piece.
+The figures below come from run 9, one `make -j3 signoff THREADS=8` in a clean clone at commit 2eaf296 ([its record](runs/12_release_run.rst)), unless a row names another source. Revision A is the routed database of the flow, and revision B is the ECO on it. B's figures are given where B's limits differ from A's or where the ECO can change them.
 
-| target (specification) | measured | run, commit |
-|---|---|---|
-| 79 MHz core clock, setup at ss_100C_1v60 with 5% OCV and 0.38 ns uncertainty | WNS +0.463 ns in func, +3.848 ns in shift, extracted parasitics (run 7: +0.285 ns) | sign-off of run 8 (second run) |
-| hold with 40 ps uncertainty (A), at every corner | worst +0.042 ns at ff_n40C_1v95 in both modes | sign-off of run 8 (second run) |
-| max transition 1.5 ns and Liberty capacitance on core nets (A) | met at ss, tt and ff in both modes; worst slew 0.40 ns at ss (an SRAM address pin), no capacitance or fanout miss | sign-off of run 8 (second run) |
-| every data port buffered beside its pin | 64 input and 20 output buffers at placement; sign-off `electrical` passes | sign-off of run 8 (second run) |
-| SRAM inputs within the view's 0.5 ns default (estimate, typical-only view) | worst 0.40 ns at ss (`din0[13]` of lane 1's delay bank); 1 of 320 capture flops more than 50 um from its data pin, 289 of 347 port registers over 100 um from their clock pin | `make report-sram-pins`, run 8 |
-| static and reset control nets buffered | worst slew at ss: `test_mode` 0.27 ns, `scan_en` 0.91 ns, core reset tree 0.97 ns, ring reset tree 0.85 ns (run 7: `test_mode` 4.29 ns) | `make report-control-slew`, run 8 |
-| one decision every 20 cycles (locked goal `bench_cycles_per_bit` at most 20) | 20 | bench run `workload`, sign-off of run 8 |
-| eight 256x32 SRAMs (locked goal `macro_area_um2` at least 1,525,000) | 8 macros, 1,525,700 um2 | run 8 |
-| outline fixed at RTL freeze (locked goal `die_area_um2` at most 4,250,000) | 4,249,300 um2 (2,433.40 x 1,746.24 um) | sign-off of run 8 (second run) |
-| planned size (locked `cells` = 78,000; the specification's corrected plan is 72,635 cells) | 73,081 cells after synthesis (71,169 logic cells), 473,074 um2; 83,810 placed cells in the final netlist, 5,914 of them antenna diodes | run 8 |
-| 48% starting utilization, about 1.4:1 | 47.97%, 1.399 (core 2,413.16 x 1,724.48 um) | floorplan of fd6e74f |
-| adaptation loop at most 12 cycles | 12 cycles on every lane | `make checks-loop`, 0470c75 |
-| no control output unknown after reset (four-state) | none | `make checks-reset`, 0470c75 |
-| scan: 8 chains on `clk`, 1 on `ring_clk` | 697 to 698 flops on `clk`, 97 on `ring_clk`, every chain flushed in shift mode on the final netlist | `make checks-scan`, run 8 |
-| clock trees (targets derived in the specification: `clk` skew 0.40 / 0.23 / 0.15 ns and insertion 2.4 / 1.35 / 0.9 ns at ss / tt / ff) | missed: `clk` skew 1.074 / 0.660 / 0.430 ns, insertion 3.44 / 1.94 / 1.29 ns; SRAM pins 0.07 ns ahead of the flops at ss; `ring_clk` skew 0.082 ns (met). Sign-off's port skew at ss is 0.490 ns against its 0.5 ns | [`make checks-clock`](runs/clock_tree.rst), run 8 |
-| hold buffers under 8% of cell area (B) | 0.21% (121 cells) on revision A | `make checks-hold`, run 8 |
-| static IR drop 3% per rail (the specification keeps 1% for the block) | 0.096% on VPWR and 0.107% on VGND (1.73 and 1.92 mV), fed only at the met4 pins under the chip's assumed met5 straps, at 144 mW on the workload (72.5 mW of it the SRAMs) | sign-off of run 8 (second run) |
-| antenna rules | 0 nets over; 5,914 diodes (run 7: 8,401), 13 of them on nets into SRAM inputs (run 7: about 3,100) | sign-off of run 8, `make report-diodes` |
-| coverage 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off of run 8 (second run) |
-| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20; three survivors listed | sign-off of run 8 (second run) |
-| signals on met1 to met4, met5 only over the SRAMs | holds: no signal wire on met5 (finish stage), sign-off `routing` passes with top layer met4 | run 8 |
-| DRC and LVS of the GDS | DRC: 0 violations (the kit's KLayout deck, 236 rules); LVS: 10 of 10 items pass | sign-off of run 8 (second run) |
-| RTL and equivalence | `rtl` 7 of 7 (the random comparison included), `equiv` 6 of 6, gate-level simulation 20 of 20 | sign-off of run 8 (second run) |
+| target (specification) | revision A | revision B | source |
+|---|---|---|---|
+| 79 MHz core clock, setup at ss_100C_1v60 with 5% OCV and 0.38 ns uncertainty | WNS +0.460 ns in func, +3.849 ns in shift | @@B_SETUP@@ | sign-off |
+| hold with 40 ps (A) or 60 ps (B) uncertainty on both clocks, at every corner | worst +0.066 ns at ff_n40C_1v95 in both modes | @@B_HOLD@@ | sign-off |
+| max transition 1.5 ns (A) or 1.0 ns (B) and Liberty capacitance on core nets | met in both modes at every corner; worst slew 0.40 ns at ss (an SRAM address pin) | @@B_SLEW@@ | sign-off |
+| every data port buffered beside its pin | 64 input and 20 output buffers; sign-off `electrical` passes | same ports and buffers | sign-off |
+| SRAM inputs within the view's 0.5 ns default (estimate, typical-only view) | worst 0.40 ns at ss (`din0[13]` of lane 1's delay bank); 1 of 320 capture flops more than 50 um from its data pin, 289 of 347 port registers over 100 um from their clock pin | within B's slew figure | `make report-sram-pins` |
+| static and reset control nets buffered | worst slew at ss: `test_mode` 0.27 ns, `scan_en` 0.91 ns, core reset tree 0.97 ns, ring reset tree 0.85 ns | within B's slew figure | `make report-control-slew` |
+| one decision every 20 cycles (locked goal `bench_cycles_per_bit` at most 20) | 20 | 20 | bench run `workload`, sign-off |
+| eight 256x32 SRAMs (locked goal `macro_area_um2` at least 1,525,000) | 8 macros, 1,525,700 um2 | same macros | sign-off |
+| outline fixed at RTL freeze (locked goal `die_area_um2` at most 4,250,000) | 4,249,300 um2 (2,433.40 x 1,746.24 um) | same outline (`frozen`) | sign-off |
+| planned size (locked `cells` = 78,000; the specification's corrected plan is 72,635 cells) | 73,081 cells after synthesis (71,169 logic cells), 473,074 um2; 83,820 placed cells, 5,914 of them antenna diodes; cell area 601,169 um2 | @@B_CELLS@@ | sign-off |
+| ECO change budget (B): at most 4% of A's cells added or resized | - | 152 added and 510 resized, 0.79% of 83,820; no cell moved more than 13.67 um; power grid and clock tree as in A | `make revb-checks` |
+| hold buffers under 8% of cell area (B) | 0.22% (130 cells) | 0.22% (131 cells) | `make checks-hold`, `make revb-checks` |
+| 48% starting utilization, about 1.4:1 | 47.97%, 1.399 (core 2,413.16 x 1,724.48 um) | same floorplan | floorplan of fd6e74f |
+| adaptation loop at most 12 cycles | 12 cycles on every lane | same RTL | `make checks-loop` |
+| no control output unknown after reset (four-state) | none | same RTL | `make checks-reset` |
+| scan: 8 chains on `clk`, 1 on `ring_clk` | 697 to 698 flops on `clk`, 97 on `ring_clk`, every chain flushed in shift mode on the final netlist | same chains (`frozen` logic) | `make checks-scan` |
+| clock trees (targets derived in the specification: `clk` skew 0.40 / 0.23 / 0.15 ns and insertion 2.4 / 1.35 / 0.9 ns at ss / tt / ff) | missed: `clk` skew 1.050 / 0.630 / 0.434 ns, insertion 3.44 / 1.94 / 1.29 ns; SRAM pins 0.04 ns ahead of the flops at ss; `ring_clk` skew 0.082 ns (met). Sign-off's port skew at ss is 0.488 ns against its 0.5 ns | A's tree (`frozen`) | [`make checks-clock`](runs/clock_tree.rst), sign-off `clocks` |
+| static IR drop 3% per rail (the specification keeps 1% for the block) | 0.096% on VPWR and 0.107% on VGND (1.73 and 1.92 mV), fed only at the met4 pins under the chip's assumed met5 straps, at 144.1 mW on the workload (72.5 mW of it the SRAMs) | @@B_IR@@ | sign-off |
+| antenna rules | 0 nets over; 5,914 diodes, 13 of them on nets into SRAM inputs | @@B_ANT@@ | sign-off, `make report-diodes` |
+| coverage 90% of lines and branches | 99.8% of lines, 99.5% of branches | same RTL and bench | sign-off |
+| mutants: 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20; three survivors listed | @@B_MUT@@ | sign-off |
+| signals on met1 to met4, met5 only over the SRAMs | no signal wire on met5, sign-off `routing` passes with top layer met4 | @@B_ROUTING@@ | sign-off |
+| DRC and LVS of the GDS | DRC 0 violations (the kit's KLayout deck); LVS 10 of 10 items | @@B_DRC@@ | sign-off |
+| RTL and equivalence | `rtl` 7 of 7 (the random comparison included), `equiv` 6 of 6, gate-level simulation 20 of 20 | @@B_EQUIV@@ | sign-off |
 
-Figures before the clock tree rest on ideal clocks and wire estimates, and every SRAM figure rests on the kit's typical-only SRAM view with a 10% derate, so they are estimates. The run table and the run records are in [runs/](runs/runs.rst); run 8 is [the closure pass](runs/11_closure_pass.rst).
+Figures before the clock tree rest on ideal clocks and wire estimates, and every SRAM figure rests on the kit's typical-only SRAM view with a 10% derate, so they are estimates. The run table and the run records are in [runs/](runs/runs.rst).
 
 What is open, in [signoff/pending](signoff/pending) and above:
-- The project's own clock-tree check fails. The specification derives the `clk` targets from the timing budget (skew 0.40 ns and insertion 2.4 ns at ss). The redesigned tree cut insertion from 4.50 to 3.44 ns, but skew at ss rose from 0.828 to 1.074 ns, with the port registers spread along the macro edges and one repeater added by the ECO stage on a slow leaf net. Sign-off's port skew at ss is 0.490 ns against its 0.5 ns, so little margin is left for revision B. Because `make signoff` runs the own checks first, it stops at `checks-clock` until the tree meets its targets ([clock tree record](runs/07_clock_tree.rst)).
-- Revision B is not signed off. On run 8's database `make revb` routed it to GDS (494 cells resized and 143 added, 0.76% of revision A's cells; power grid and clock tree identical to A's; `make revb-checks revb-faults` pass and reject their spoiled databases). B's sign-off run passes `frozen`, `equiv`, `rtl`, `clocks`, `routing`, DRC and LVS (28 checks), but finds 40 pins over 1.0 ns at ss (13 nets), 2 drivers over their capacitance limit, and one scan link into a delay-bank port register 52 ps short of hold at ff, because the ECO repaired on placement estimates before routing. These and B's missing `record` row stand in `signoff/pending` as `jeddah_eq_b` rows. A second round on extracted parasitics is the next step ([revision B record](runs/09_revision_b.rst)). Review finding R9 stays open with it. No release was tagged.
-- `make signoff` has not been run in one piece from a clean checkout. Run 8 ran its stages one by one as fixes landed, in a clean clone.
-- CI takes about 31 minutes (a clean clone with an empty HOME, 1,848 s, beside a detailed route), not 20. Global placement alone takes 19 to 23 minutes at 8 threads, most of it in the buffering that timing-driven placement runs inside it.
-- The bench's ten runs took 29.0 s in run 8's sign-off and 33.5 s in CI beside the flow, against an aim of about 25 s. The testbench does 14% less work for the same checks. The three surviving mutants (22, 90, 101) cannot be seen at the ports, and each is listed with its reason in [the bench record](runs/10_bench_speed.rst).
-- 5,914 antenna diodes remain (7% of the placed cells), 5,506 of them on buffer-driven nets of 200 to 1,000 um.
-- The ECO stage re-routes pin access for the whole block at every detailed route, so even a small ECO takes about 16 minutes at 8 threads.
-- The locked planned size (78,000 cells) differs from the requirements' estimate of 39,000. The specification states the corrected plan (72,635 cells in 470,752 um2 at fd6e74f); the size bar is judged against the locked figure.
+@@OPEN@@
 
 ## Layout of the repository
 
