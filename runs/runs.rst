@@ -6,7 +6,7 @@ One row for each run that decided something. Setup figures are at ss_100C_1v60 i
 wires, and every SRAM figure rests on the typical-only SRAM view, so those figures are estimates. Cell area
 leaves out macros and tap cells. Run 6's figures are the flow's own after clock-tree repair. Run 7's timing
 figures are sign-off's, with extracted parasitics, and hold is the worst over the corners (ff_n40C_1v95).
-Run 8's timing figures are sign-off's too. ``runs/signoff.csv`` holds the main figures of run 8 as ``signoff run --record`` wrote them.
+Run 8's and run 9's timing figures are sign-off's too. ``runs/signoff.csv`` holds the main figures of run 9 for both revisions as ``signoff run --record`` wrote them. Run 9's row is revision A; revision B's figures are in its record.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +101,23 @@ Run 8's timing figures are sign-off's too. ``runs/signoff.csv`` holds the main f
      - 0
      - 601,054
      - 11_closure_pass.rst
+   * - 9
+     - fd6e74f
+     - revisions A and B to GDS, views and sign-off in one ``make signoff`` (2eaf296)
+     - +0.460
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 601,169
+     - 12_release_run.rst
+   * - clock trial
+     - fd6e74f
+     - clock tree and global route on run 8's placement, a trial tree kept out of the flow
+     - 0.00
+     -
+     - -0.01
+     - 0
+     -
+     -
+     - 13_clock_tree_trial.rst
