@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before any design work, by review
      - medium
      - Revision B tightened hold uncertainty with one named clock entry, so ``ring_clk`` would have been signed off at 40 ps.
      - Revision B's configuration uses a clock entry of name ``*`` with modes ``func`` and ``shift``, and its SDC sets 60 ps on both clocks.
-     - Open. ``signoff/jeddah_eq_b.toml`` has the ``*`` entry, and B's sign-off run on run 8's database judges hold with 60 ps on both clocks (``sdc`` and ``clocks`` pass). The run fails on B's own misses (slew and one hold endpoint at ff), which are listed in ``signoff/pending``, so revision B is not yet signed off.
+     - Closed by run 9. ``signoff/jeddah_eq_b.toml`` has the ``*`` entry, and B's sign-off run on run 9's database judged hold with 60 ps on both clocks in both modes and ended SIGNOFF PASS (worst hold +0.045 ns at ff, ``sdc`` and ``clocks`` pass).
    * - R10
      - high
      - With ``RUN`` clear or the sink empty, a ring read of a tap waited for the filter's port-1 read of that tap, which never came. The handshake holds one command, so the host could not send the write that ends the halt, and register access stayed dead.

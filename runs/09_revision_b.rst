@@ -1,5 +1,5 @@
-Revision B, first ECO
-=====================
+Revision B
+==========
 
 Revision B tightens hold uncertainty from 40 to 60 ps on both clocks and the maximum transition on core nets from 1.5 to 1.0 ns, at the same corners and in both modes. It is built by ``eco/eco.tcl`` on a copy of a routed database of revision A (``make revb``), with its own constraints (``constraints/jeddah_eq_b_func.sdc`` and ``_shift.sdc``) and sign-off configuration (``signoff/jeddah_eq_b.toml``). This run started from run 7's ``6_final.odb`` at 3 threads. Revision A's closed database will replace it as the start.
 
@@ -187,8 +187,44 @@ We tried both rounds on run 8's database at 4 threads, as the make rules run the
 
 Both detailed routes ended with 0 violations and no antenna miss on a rerouted net. The net that remains is ``clknet_5_10_0_clk_root7539``, a net of revision A's clock tree, which revision B must leave as it is. Its driver at (609, 1373) um reaches leaf buffers that the clock-tree stage split and moved to the SRAM port registers along a macro edge, 400 to 520 um away, and 11 of its 14 loads exceed 0.85 ns at ss. Revision A's ECO stage had repaired only clock nets over A's 1.5 ns limit. It now gives a repeater to every clock net with loads over 0.85 ns at ss (B's limit less its 15% margin), so that the tree that B freezes already meets B's limit. On run 8's routed database that rule finds two nets, this one (11 loads) and the south-channel net that it already mended (13 loads).
 
+Run 9
+-----
+
+Run 9 built revision B by ``make signoff`` from revision A's routed database of the same run, whose ECO stage had given the split-leaf clock net its repeater (``runs/12_release_run.rst``), at 8 threads. ``make revb-size`` on A's database::
+
+    timing: 0_start.odb func slow slew_nets 130 signal 130 static_control 0 sram_input 0 hold_endpoints 0 setup_ns 0.4597 hold_ns 0.2190
+    timing: 0_start.odb func fast slew_nets 0 signal 0 static_control 0 sram_input 0 hold_endpoints 0 setup_ns 5.2278 hold_ns 0.0457
+
+Shift mode gives the same counts. No clock net is over 1.0 ns any more, and no endpoint fails hold with 60 ps.
+
+Round 1 resized 484 cells and added 128 buffers in 215 nets, found no hold miss, and routed 1,602 nets again. Its first start stopped in detailed routing on ``u_error/sample_hold[41]_reg/RESET_B`` (DRT-1231), a reset pin of the error unit on an untouched net, as on run 7's database. The make rule listed the pin, and the second start rerouted that net as well and ended with 0 violations, after 11 diodes on the 10 rerouted nets that broke the antenna rule. Round 2, on the extraction of that database, resized 26 cells, added 12 buffers and 1 hold buffer and routed 93 nets again, with 0 violations and no antenna miss.
+
+``make revb-checks`` on B's final database::
+
+    PASS change budget: 152 added and 510 resized, 662 of 83820 cells of revision A (macros, taps and fill aside), 0.79% against at most 4%
+    PASS hold cells: 131 cells, 1311.3 of 589880.7 um2, 0.22% against under 8%
+    PASS placement: 344 cells of revision A moved, the largest by 13.67 um, each at most 30 um and within 30 um of an added or resized cell
+    PASS power grid: 90256 special shapes in revision A, 90256 in revision B
+    PASS clock tree: 1040 clock nets with 8050 pins in revision A
+
+``make revb-faults`` rejects each of its five spoiled databases, and ``make revb-timing`` on B's final database::
+
+    timing: 6_final.odb func slow slew_nets 0 signal 0 static_control 0 sram_input 0 hold_endpoints 0 setup_ns 0.6244 hold_ns 0.2206
+    timing: 6_final.odb func fast slew_nets 0 signal 0 static_control 0 sram_input 0 hold_endpoints 0 setup_ns 5.2275 hold_ns 0.0451
+
+B's views (``make revb-views``) pass their check (43 items) and reject its spoiled views.
+
+B's sign-off run (``signoff run signoff/jeddah_eq_b.toml -j 4 --record``, the second invocation of ``make signoff`` in run 9, ``runs/12_release_run.rst``) ended::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    SIGNOFF PASS jeddah_eq_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup is +0.624 ns at ss (+3.790 ns in shift), hold +0.045 ns at ff in both modes with 60 ps on both clocks, the worst slew 0.40 ns at ss (an SRAM address pin, against 1.0 ns), DRC 0, LVS 10 of 10, ``equiv`` 6 of 6 against A's final netlist, ``rtl`` 7 of 7 and gate-level simulation 20 of 20. Sign-off's port skew of ``clk`` at ss is 0.480 ns against 0.5 ns. Revision B is signed off.
+
 Not run
 -------
 
-- On run 7's database the stages ran by hand with the committed scripts. On run 8's database they ran through ``make revb``.
+- On run 7's database the stages ran by hand with the committed scripts. On run 8's database they ran through ``make revb``, and the second round was tried by hand at 4 threads. In run 9 they ran through ``make signoff``.
 - Shift-mode hold is repaired only through the functional constraints, whose hold checks cover the scan inputs too. The sizing found the same worst hold in both modes.

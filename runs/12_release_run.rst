@@ -56,7 +56,7 @@ Stage times
      - 11
    * - revision B, finish, views, own checks, sign-off
      - 23:16
-     - @@
+     - 66
 
 Revision A
 ----------
@@ -100,3 +100,65 @@ Revision A
      - 29 of 30 / 18 of 20, 99.8 / 99.5%
 
 The own checks of A pass and reject their spoiled inputs, except the clock-tree check, which fails as in run 8 (``runs/clock_tree.rst``): ``clk`` skew 1.050 / 0.630 / 0.434 ns and mean insertion 3.44 / 1.94 / 1.29 ns at ss / tt / ff against 0.40 / 0.23 / 0.15 and 2.4 / 1.35 / 0.9. The repeater on the split leaves took 24 ps off the skew at ss. The check still rejects its spoiled input. The reset, loop and handshake checks pass, every scan chain flushes, hold cells are 0.22% of the cell area, and the views (43 items) and the diode, SRAM-pin and control-net reports pass. Each of them rejects its spoiled inputs. The floorplan check is not part of ``make signoff`` and did not run on this database (CI runs it on the global-placement database).
+
+Revision B
+----------
+
+Revision B needed one more start of its first round, after a stop on a pin without an access point, and its second round changed 39 cells (``runs/09_revision_b.rst``). The own check passes: 152 cells added and 510 resized (0.79% of A's 83,820), hold cells 0.22% of the cell area, no cell of A moved more than 13.67 um, and the power grid and clock tree as in A. It rejects its five spoiled databases, and B's views pass their check.
+
+The first sign-off run of B passed every check of the design but failed on ``signoff/pending`` itself::
+
+    FAIL  electrical   19 of 21 items passed, 829 s
+            fail pending/slew/*: nothing fails under the pending row jeddah_eq_b:electrical:slew/*: remove the row
+    FAIL  slack        45 of 46 items passed, 835 s
+            fail pending/hold/*: nothing fails under the pending row jeddah_eq_b:slack:hold/*: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row jeddah_eq_b:record: remove the row
+    SIGNOFF FAIL jeddah_eq_b (not signed off): 28 passed; failed: slack, electrical, record; not applicable: rebuilt, levels, faults
+
+The rows for run 8's misses were removed (a791e96), the clone was fast-forwarded to that commit, and ``make -j3 signoff THREADS=8`` was run again in it. Every stage was up to date by its content stamps, so nothing was built again, and the own checks and both sign-off runs ran once more. It ended::
+
+    SIGNOFF PASS jeddah_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jeddah_eq_b: 30 passed; not applicable: rebuilt, levels, faults, record
+    make[2]: *** [checks/checks.mk:34: checks-clock] Error 1
+    make: *** [Makefile:124: signoff] Error 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup WNS at ss, func / shift (ns)
+     - +0.460 / +3.849
+     - +0.624 / +3.790
+   * - hold at ff, both modes (ns), with 40 / 60 ps
+     - +0.066
+     - +0.045
+   * - worst slew at ss (ns), against 1.5 / 1.0
+     - 0.40
+     - 0.40
+   * - port skew of ``clk`` at ss (ns), against 0.5
+     - 0.488
+     - 0.480
+   * - placed cells / cell area (um2)
+     - 83,820 / 601,169
+     - 83,972 / 604,707
+   * - power on the workload (mW)
+     - 144.1
+     - 144.3
+   * - DRC, LVS, antenna
+     - 0, 10 of 10, 0 nets
+     - 0, 10 of 10, 0 nets
+   * - bench (s)
+     - 30.2
+     - 31.0
+
+``runs/signoff.csv``, ``runs/checks.txt`` and ``runs/clock_tree.rst`` are the files that this invocation wrote. ``make signoff`` fails only on the project's clock-tree check, whose targets the tree misses as described above.
+
+Not run
+-------
+
+- ``signoff run --release``.
+- The floorplan check, which is not part of ``make signoff`` (CI runs it on the global-placement database).
+- A second clean build: the stages ran once, in the first invocation.
