@@ -33,11 +33,10 @@ checks-hold:
 checks-clock:
 	python3 scripts/clock_report.py --odb $(CLOCK_DB) --sdc $(SDC_FUNC) --sram-lib $(SRAM_LIB) --out runs/clock_tree.rst --record
 
-# Starting utilization and aspect ratio are held by the floorplan check.
+# FLOORPLAN, PORT REGISTERS AND SCAN CHAINS
+# The placed database is checked, then each database that the fault script spoils from it.
 checks-floorplan:
-	@grep -q '"starting utilization"' scripts/check_floorplan.py && grep -q '"aspect ratio"' scripts/check_floorplan.py || \
-	    { echo "checks: scripts/check_floorplan.py no longer checks utilization and aspect ratio" >&2; exit 1; }
-	@echo "checks: starting utilization and aspect ratio are checked by scripts/check_floorplan.py (make check_floorplan)"
+	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_RECORD=--record
 
 # SPOILED INPUTS
 # Each check must fail on its own spoiled input from tests/cases.

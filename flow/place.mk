@@ -55,9 +55,10 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sum
 # The check must pass on the placed design and reject each database that the fault script spoils.
 FLOORPLAN_DB ?= $(BUILD_DIR)/3_place.odb
 FLOORPLAN_FLAGS ?=
+FLOORPLAN_RECORD ?=
 
 check_floorplan: $(FLOORPLAN_DB)
-	@$(CHECK_FLOORPLAN) --placed $< $(FLOORPLAN_FLAGS) > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
+	@$(CHECK_FLOORPLAN) --placed $< $(FLOORPLAN_FLAGS) $(FLOORPLAN_RECORD) > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
 	    status=$$?; grep -v '^swig' $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
 	@mkdir -p $(BUILD_DIR)/faults
 	$(OPENROAD) -python $(FAULT_CASES)/make_faults.py $< $(BUILD_DIR)/faults > $(BUILD_DIR)/faults/make_faults.log 2>&1 || { tail -n 20 $(BUILD_DIR)/faults/make_faults.log >&2; exit 1; }

@@ -5,6 +5,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "checks"))
+import common  # noqa: E402
+
 UTILIZATION = (47.5, 48.5)              # percent, synthesized cells and macros over the core
 ASPECT = (1.37, 1.43)
 OUTER_CHANNEL = (75.0, 115.0)           # core edge to a macro row, um
@@ -27,6 +30,7 @@ parser.add_argument("--placed", required=True, help="placed database")
 parser.add_argument("--pin-order", default="flow/pin_order.cfg")
 parser.add_argument("--global-placement", action="store_true",
                     help="the placed database is a global placement, whose cells are not yet legalized")
+parser.add_argument("--record", action="store_true", help="write the result into the check table")
 args = parser.parse_args()
 
 results = []
@@ -494,4 +498,7 @@ check("every scan flop in one chain", len(visited) == len(scan_flops), f"{len(vi
 
 failed = results.count(False)
 print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")
+if args.record:
+    common.record("floorplan", not failed, f"{len(results) - failed} of {len(results)} met",
+                  f"{os.path.basename(args.placed)} {common.digest([args.placed])}")
 sys.exit(1 if failed else 0)
