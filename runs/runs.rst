@@ -121,3 +121,13 @@ Run 8's and run 9's timing figures are sign-off's too. ``runs/signoff.csv`` hold
      -
      -
      - 13_clock_tree_trial.rst
+   * - clock plan
+     - fd6e74f
+     - clock tree on run 9's placement, a tree built from an own plan and kept out of the flow
+     - +0.06
+     -
+     - +0.10
+     -
+     -
+     -
+     - 14_clock_tree_plan.rst
