@@ -390,6 +390,7 @@ The targets below come from the timing budget. U is the insertion delay below th
 
 - Skew at ss. Sign-off holds every register on a port path within 500 ps of the mean arrival (the limit for a block with macros). The port registers move with every placement, so the whole tree is held inside that limit. We keep 0.10 ns of it for revision B, whose hold buffers and resized cells load the frozen tree, which gives 0.40 ns.
 - Insertion delay at ss. The worst setup path of run 7 at ss needs 11.71 ns for clock-to-output, logic and setup, out of the 12.28 ns left after the specification's setup uncertainty (0.38 ns). The tree may therefore cost a path 0.57 ns. With 0.40 ns of skew, 0.10 U may take 0.17 ns, so U must stay below 1.7 ns. Every sink shares the root buffer and the trunk, about 0.7 ns, so the mean insertion delay may be 2.4 ns.
+- The insertion target sits at the floor that distance sets. The farthest ``clk`` sink lies 3.17 mm from the pin, a chain of ``clkbuf_16`` covers about 1 mm in 0.45 ns at ss, and the root buffer, a leaf and its parent add about 1.1 ns, so a balanced tree fed from the west pin cannot reach much below 2.3 to 2.5 ns. The trees built so far reach 3.2 to 4.6 ns (the run records "Clock tree redesign", "Clock tree trial on run 8's placement" and "Clock tree from a plan").
 - Skew at ff. Revision B raises hold uncertainty to 60 ps. A path with no logic (a scan link from Q to SCD, or a delay register) starts with 0.19 ns of clock-to-output (``sky130_fd_sc_hd__sdfxtp_1`` on a short wire, 5% early) and has a hold requirement of -0.04 ns. That leaves 0.17 ns for the clock. Such links join neighbouring flops, which share all but the leaf buffer, and 5% on the leaf costs about 0.015 ns, which gives 0.15 ns.
 - The tt targets and the insertion delay at ff have no limit of their own. They follow from the ss figures by the ratios that run 7 measured between corners (skew 0.57 at tt, insertion delay 0.56 at tt and 0.37 at ff).
 

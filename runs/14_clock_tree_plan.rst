@@ -139,6 +139,16 @@ The spread at levels 4 and 6 (0.45 and 0.71 ns) follows the branch wires, which 
 
 The distance sets a lower bound of its own. The farthest ``clk`` sink is 3.17 mm from the pin (Manhattan) and the sinks lie 1.52 mm from it on average. A ``clkbuf_16`` chain covers about 1 mm per 0.45 ns at ss, so the farthest sink needs about 1.4 ns of wire stages, and the leaf, its parent and the root buffer add about 1.1 ns. A balanced tree fed from the west pin therefore cannot have a mean insertion delay much below 2.3 to 2.5 ns at ss, which is where the specification's target lies. The trees built so far, with branching on every level, reach 3.2 to 4.6 ns.
 
+Routed tree of run 9
+--------------------
+
+``make report-clock-sinks`` on run 9's final database (5,599 sinks on 856 leaves at ss, with sign-off's extracted parasitics) gives sinks from 2.991 to 4.041 ns and the leaves' parents from 2.628 to 3.622 ns. The latest sinks hang on the two clock repeaters that revision A's ECO stage added for clock nets over 0.85 ns (``clock_repeater8697`` at (673, 266) with 14 pins, its branch at 3.477 ns, and ``clock_repeater8698`` at (239, 1651) with 12 pins, at 3.622 ns). The earliest are lane 1's MAC flops, whose gated tree reaches its leaves' parent at 2.628 ns::
+
+    4.041 clkbuf_leaf_349_clk_root7539 13 (996,59) clock_repeater8697 (673,266) 14 3.477 0.557
+    2.991 clkbuf_leaf_20_lane\[1\].u_lane\/mac_clock 3 (1831,522) clkbuf_1_1__f_lane\[1\].u_lane\/mac_clock (1901,603) 14 2.628 0.363
+
+The repeaters were added so that revision B, which cannot change the tree, meets its 1.0 ns slew limit, and their branches are the latest in the tree.
+
 Result
 ------
 
