@@ -156,9 +156,16 @@ The rows for run 8's misses were removed (a791e96), the clone was fast-forwarded
 
 ``runs/signoff.csv``, ``runs/checks.txt`` and ``runs/clock_tree.rst`` are the files that this invocation wrote. ``make signoff`` fails only on the project's clock-tree check, whose targets the tree misses as described above.
 
+After the run
+-------------
+
+These ran later on run 9's databases, in the same clone, with nothing rebuilt:
+
+- ``signoff run --release`` for both configurations at a55d190, side by side at ``-j 4`` each, with the empty pending list of run 9. Both ended SIGNOFF PASS, ``jeddah_eq`` with 30 checks passed and ``jeddah_eq_b`` with 31, since the release bars add ``record``, which compares the figures with ``runs/signoff.csv``. The bench's runs took 35.3 s for A on a machine shared with B's run and clock-tree trials.
+- ``signoff run --release`` for A again with the clock-tree class listed as the own row ``own:clock_tree`` in ``signoff/pending``. It ended SIGNOFF PASS with 30 checks passed (bench 32.5 s), so the own row is not read as an open item of sign-off.
+- The floorplan and scan-chain check on ``3_place.odb`` (``make checks-floorplan``, which ``make checks`` now runs): 82 of 82 items passed, and each of its five spoiled databases was rejected.
+
 Not run
 -------
 
-- ``signoff run --release``.
-- The floorplan check, which is not part of ``make signoff`` (CI runs it on the global-placement database).
 - A second clean build: the stages ran once, in the first invocation.

@@ -8,7 +8,7 @@ The picture is the routed design of revision A from run 9: the two macro rows wi
 
 ## Status
 
-Revisions A and B both pass sign-off. Run 9 was one `make -j3 signoff THREADS=8` from a clean checkout: it built A from synthesis to GDS and views, built B on A's routed database, ran every own check with its spoiled inputs, and ran `signoff run --record` for both configurations. Both runs ended SIGNOFF PASS: `jeddah_eq` with 29 checks passed and `jeddah_eq_b` with 30 (B adds `frozen` against A's routed database). The first invocation found B's design clean but failed on `signoff/pending` rows left from run 8's misses; those rows were removed and `make signoff` was run again in the same clone, where every stage was up to date and only the checks and sign-off runs ran. The tag v1.0 marks the commit that records run 9, which differs from a791e96 only in records and documents. `make signoff` itself ends with an error, because one of the project's own checks fails: the `clk` tree misses the skew and insertion-delay targets that the specification derives from the timing budget (below).
+Revisions A and B both pass the `signoff` command (SIGNOFF PASS). Run 9 was one `make -j3 signoff THREADS=8` from a clean checkout: it built A from synthesis to GDS and views, built B on A's routed database, ran every own check with its spoiled inputs, and ran `signoff run --record` for both configurations. Both runs ended SIGNOFF PASS: `jeddah_eq` with 29 checks passed and `jeddah_eq_b` with 30 (B adds `frozen` against A's routed database). The first invocation found B's design clean but failed on `signoff/pending` rows left from run 8's misses; those rows were removed and `make signoff` was run again in the same clone, where every stage was up to date and only the checks and sign-off runs ran. The tag v1.0 marks the commit that records run 9, which differs from a791e96 only in records and documents. `make signoff` itself ends with an error, because one of the project's own checks fails: the `clk` tree misses the skew and insertion-delay targets that the specification derives from the timing budget (below). Three different attempts on the tree did not meet them, so the clock-tree class stays open as the own row `own:clock_tree` in `signoff/pending`, and the project holds revision A as not signed off until it closes, although both sign-off runs end SIGNOFF PASS. `signoff run --release` on run 9's databases, with the pending list of run 9 (empty), also ended SIGNOFF PASS for both revisions (30 and 31 checks passed, `record` included). Since run 9, `make checks`, and so `make signoff`, also runs the floorplan and scan-chain check on the placed database. Run afterwards on run 9's placed database, it passed 82 of 82 items and rejected its five spoiled databases.
 
 The RTL is frozen at fd6e74f. The die outline was fixed there from that commit's synthesized area at 48% starting utilization and 1.4:1: die 2,433.40 x 1,746.24 um (4.249 mm2), core 2,413.16 x 1,724.48 um. Later RTL changes need a reason from a report, a review or a failing test. None was made.
 
@@ -34,7 +34,7 @@ The figures below come from run 9 ([its record](runs/12_release_run.rst)), unles
 | adaptation loop at most 12 cycles | 12 cycles on every lane | same RTL | `make checks-loop` |
 | no control output unknown after reset (four-state) | none | same RTL | `make checks-reset` |
 | scan: 8 chains on `clk`, 1 on `ring_clk` | 697 to 698 flops on `clk`, 97 on `ring_clk`, every chain flushed in shift mode on the final netlist | same chains (`frozen` logic) | `make checks-scan` |
-| clock trees (targets derived in the specification: `clk` skew 0.40 / 0.23 / 0.15 ns and insertion 2.4 / 1.35 / 0.9 ns at ss / tt / ff) | missed: `clk` skew 1.050 / 0.630 / 0.434 ns, insertion 3.44 / 1.94 / 1.29 ns; SRAM pins 0.04 ns ahead of the flops at ss; `ring_clk` skew 0.082 ns (met). Sign-off's port skew at ss is 0.488 ns against its 0.5 ns | A's tree (`frozen`) | [`make checks-clock`](runs/clock_tree.rst), sign-off `clocks` |
+| clock trees (targets derived in the specification: `clk` skew 0.40 / 0.23 / 0.15 ns and insertion 2.4 / 1.35 / 0.9 ns at ss / tt / ff) | missed after three attempts: `clk` skew 1.050 / 0.630 / 0.434 ns, insertion 3.44 / 1.94 / 1.29 ns; SRAM pins 0.04 ns ahead of the flops at ss; `ring_clk` skew 0.082 ns (met). Sign-off's port skew at ss is 0.488 ns against its 0.5 ns | A's tree (`frozen`) | [`make checks-clock`](runs/clock_tree.rst), sign-off `clocks` |
 | static IR drop 3% per rail (the specification keeps 1% for the block) | 0.096% on VPWR and 0.107% on VGND (1.73 and 1.92 mV), fed only at the met4 pins under the chip's assumed met5 straps, at 144.1 mW on the workload (72.5 mW of it the SRAMs) | 0.096% and 0.107%, at 144.3 mW | sign-off |
 | antenna rules | 0 nets over; 5,914 diodes, 13 of them on nets into SRAM inputs | 0 nets over; 11 diodes added on rerouted nets | sign-off, `make report-diodes` |
 | coverage 90% of lines and branches | 99.8% of lines, 99.5% of branches | same RTL and bench | sign-off |
@@ -46,15 +46,13 @@ The figures below come from run 9 ([its record](runs/12_release_run.rst)), unles
 Figures before the clock tree rest on ideal clocks and wire estimates, and every SRAM figure rests on the kit's typical-only SRAM view with a 10% derate, so they are estimates. The run table and the run records are in [runs/](runs/runs.rst).
 
 What is open, in [signoff/pending](signoff/pending) and above:
-- The project's own clock-tree check fails, so `make signoff` ends with an error although both sign-off runs pass. The `clk` tree misses the targets that the specification derives from the timing budget (skew 0.40 ns and mean insertion 2.4 ns at ss): it measures 1.050 ns and 3.44 ns. Leaf by leaf (`scripts/clock_sinks.py` on run 8), the spread comes from the leaves' parents, which arrive over 0.9 ns, and from leaves split off to the SRAM port registers. Two attempts are recorded: the redesign that took insertion from 4.50 to 3.44 ns ([clock tree record](runs/07_clock_tree.rst)), and a trial that rebuilt the leaves' parents on run 8's placement and cut insertion at the tree stage to 3.22 ns but raised skew to 0.86 ns ([trial record](runs/13_clock_tree_trial.rst)), so the flow keeps its tree. Revision B freezes this tree, so it stays as it is for this release. Sign-off's port skew of `clk` at ss is 0.488 ns against its 0.5 ns.
-- `make signoff` does not run the floorplan check; CI runs it on the global-placement database.
+- The clock-tree class is open (`own:clock_tree` in `signoff/pending`), so the project holds revision A as not signed off, and `make signoff` ends with an error on the project's own clock-tree check although both sign-off runs pass. The `clk` tree misses the targets that the specification derives from the timing budget (skew 0.40 ns and mean insertion 2.4 ns at ss): it measures 1.050 ns and 3.44 ns. Three attempts are recorded: the redesign that took insertion from 4.50 to 3.44 ns ([clock tree record](runs/07_clock_tree.rst)), a trial that rebuilt the leaves' parents and cut insertion at the tree stage to 3.22 ns but raised skew to 0.86 ns ([trial record](runs/13_clock_tree_trial.rst)), and a tree built wholly from an own plan, which reached 4.03 to 4.59 ns with 0.87 to 1.53 ns of skew at the tree stage ([plan record](runs/14_clock_tree_plan.rst)). The flow keeps its tree. Every branch stage of these trees drives 0.7 to 1.3 mm of clock wire from one `clkbuf_16`, and the distance from the west pin alone bounds a balanced tree near 2.3 to 2.5 ns at ss, so the insertion target has no margin on this floorplan. In run 9's routed tree the latest sinks hang on the two clock repeaters that A's ECO stage adds for B's slew limit. Revision B freezes this tree, so a new tree needs a new revision. Sign-off's port skew of `clk` at ss is 0.488 ns against its 0.5 ns.
 - CI takes about 27 minutes (a clean clone with an empty HOME, 1,619 s at 00cc00d, beside a sign-off run), not 20. Global placement alone takes 16 to 23 minutes at 8 threads.
-- The bench's ten runs took 30.2 s in the last sign-off of A in run 9 (31.0 s in B's), against an aim of about 25 s. The three surviving mutants (22, 90, 101) cannot be seen at the ports, and each is listed with its reason in [the bench record](runs/10_bench_speed.rst).
+- The bench's ten runs took 30.2 s in the last sign-off of A in run 9 (31.0 s in B's) and 35.3 s in A's release run, which shared the machine with B's and with clock-tree trials, against an aim of about 25 s. The rest of the time lies in the kit's SRAM model, whose timed processes cost most of an idle cycle, and in the ring frames and slots that the checks need ([bench record](runs/10_bench_speed.rst)). The three surviving mutants (22, 90, 101) cannot be seen at the ports, and each is listed with its reason in [the bench record](runs/10_bench_speed.rst).
 - 5,914 antenna diodes remain (7% of the placed cells), 5,901 of them on nets that reach no SRAM input.
 - Every detailed route of an ECO computes pin access for the whole block, so even revision B's second round (39 cells) takes about 10 minutes. B's first round stopped once on a pin without an access point (DRT-1231) and passed on its second start with that net rerouted ([revision B record](runs/09_revision_b.rst)).
-- `signoff run --release` was not run.
 - The locked planned size (78,000 cells) differs from the requirements' estimate of 39,000. The specification states the corrected plan (72,635 cells in 470,752 um2 at fd6e74f); the size bar is judged against the locked figure.
-- `signoff/pending` is empty.
+- `signoff/pending` holds only the own row of the clock-tree class. It names no check of sign-off, so the sign-off runs do not read it as a miss.
 
 ## Layout of the repository
 
@@ -82,7 +80,7 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 
 It synthesizes the design and runs global placement with the scan stitch, checks the constraints of both modes on that database, runs the floorplan and scan-chain check and `signoff run --early` on it, and alongside the flow runs the own RTL checks (four-state reset, adaptation loop, handshake reset probe) and `signoff run --only lock,design,bench,mutants,coverage`. `.ci/run` calls it on a clean checkout.
 
-`make gds` builds the layout to GDS and `make views` adds the hand-off views in `build/jeddah_eq/views/` and checks them. `make -j3 signoff THREADS=8` builds both revisions to GDS and views, runs every own check with its spoiled inputs and the whole sign-off of each revision with `--record`, carries on past a failed part and fails at the end if any part failed. `make reports` writes the antenna diode, SRAM pin and control-net reports of the routed design. `make revb` builds revision B from revision A's routed database, `make revb-checks revb-faults` runs its own check, and `make revb-views` its views. `build/` holds every result and is never committed.
+`make gds` builds the layout to GDS and `make views` adds the hand-off views in `build/jeddah_eq/views/` and checks them. `make -j3 signoff THREADS=8` builds both revisions to GDS and views, runs every own check (the floorplan and scan-chain check included) with its spoiled inputs and the whole sign-off of each revision with `--record`, carries on past a failed part and fails at the end if any part failed. `make reports` writes the antenna diode, SRAM pin and control-net reports of the routed design. `make revb` builds revision B from revision A's routed database, `make revb-checks revb-faults` runs its own check, and `make revb-views` its views. `build/` holds every result and is never committed.
 
 ## Hand-off
 
