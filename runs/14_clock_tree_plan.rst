@@ -11,7 +11,7 @@ Method
 - Leaves. The sinks are halved at the median of their longer side until each part has at most N sinks within a half perimeter of S um. With S = 0 the parts have equal counts of about 11.5 sinks, whatever their spread.
 - Branch levels. A branch buffer sits at the listed bisection levels of the leaves (level 0 is one buffer for the group, level 2 four, and so on). The leaves are halved by count, with each buffer at the middle of its leaves, or, in the H-tree variant, the group's box is halved at its middle and each buffer sits at the middle of its box, so that every branch of a level has the same wire length.
 - Cells. Branch buffers are ``clkbuf_16``. Leaves are ``clkbuf_8``, or ``clkbuf_4`` for four sinks or fewer. Any place inside a macro's halo moves to the nearest point outside it.
-- The group of free flops starts at the root buffer beside the pin. Each gated group starts at its gate, which stands at the middle of its flops, with one to three branch levels so that the last level drives at most eight leaves.
+- The group of free flops starts at the root buffer beside the pin. Each gated group starts at its gate, which stands at the middle of its flops, with up to three branch levels, so that no branch drives more than eight leaves.
 
 The stage builds the plan and then runs the flow's own steps from the SRAM clock pins on: the SRAM pins on copies of their nearest leaves, the gate taps, the balance buffers at early gates and, unless ``PLAN_NO_REPAIR`` is set, the timing repair. Figures come from ``scripts/clock_report.py --placed`` at ss on the stage's database, and the stage delays from STA with placement parasitics at ss. Each trial ran at 4 threads, from the repository root with the flow's environment, ``BUILD_DIR`` holding a copy of ``3_place.odb``, and ``PLAN_LEVELS``, ``PLAN_COUNT`` and ``PLAN_SPAN`` giving the branch levels, N and S (for example ``0,1,2,4,6``, ``16`` and ``200``), plus ``PLAN_HTREE=1`` for the H-tree.
 
