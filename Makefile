@@ -95,16 +95,24 @@ include eco/eco.mk
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DB := $(BUILD_DIR)/3_1_gpl.odb
 
-.PHONY: ci-flow ci-sources
+.PHONY: ci-flow ci-sources ci-floorplan ci-constraints ci-early
 ci: ci-flow ci-sources
 
-ci-flow: $(CI_DB)
+# The three checks of the placed database only read it, so they run side by side once the sources half
+# has ended.
+ci-flow: ci-floorplan ci-constraints ci-early
+
+ci-floorplan: $(CI_DB)
 	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DB=$(CI_DB) FLOORPLAN_FLAGS=--global-placement
+
+ci-constraints: $(CI_DB)
 	@mkdir -p $(BUILD_DIR)/logs
 	@CI_DB=$< CI_SDC=$(SDC_FUNC) CI_STAGE=gpl $(OPENROAD) -log $(BUILD_DIR)/logs/ci_func.log flow/ci_checks.tcl > /dev/null; \
 	    status=$$?; grep '^ci:' $(BUILD_DIR)/logs/ci_func.log; exit $$status
 	@CI_DB=$< CI_SDC=$(SDC_SHIFT) CI_STAGE=gpl $(OPENROAD) -log $(BUILD_DIR)/logs/ci_shift.log flow/ci_checks.tcl > /dev/null; \
 	    status=$$?; grep '^ci:' $(BUILD_DIR)/logs/ci_shift.log; exit $$status
+
+ci-early: $(CI_DB)
 	signoff run signoff/$(DESIGN).toml --early $<
 
 ci-sources: checks-rtl
