@@ -115,8 +115,11 @@ ci-constraints: $(CI_DB)
 ci-early: $(CI_DB)
 	signoff run signoff/$(DESIGN).toml --early $<
 
-ci-sources: checks-rtl
-	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/signoff/$(DESIGN).ci
+# The sources half runs at low priority, because synthesis shares the cores with it and is on the
+# longer path.
+ci-sources:
+	nice -n 10 $(MAKE) --no-print-directory checks-rtl
+	nice -n 10 signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/signoff/$(DESIGN).ci
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
