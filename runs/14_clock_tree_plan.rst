@@ -1,7 +1,7 @@
 Clock tree from a plan
 ======================
 
-The ``clk`` tree of the release misses the specification's derived targets (skew 0.40 ns and mean insertion delay 2.4 ns at ss). The flow's stage and the trial in ``runs/13_clock_tree_trial.rst`` both start from the tree builder's tree and edit it. This third attempt builds the whole ``clk`` tree from a plan of our own, with every level placed and sized by script, to see whether a tree that is balanced by construction does better. It ran on run 9's ``3_place.odb`` through the clock-tree stage and is kept out of the flow.
+The ``clk`` tree of the release misses the specification's derived targets (skew 0.40 ns and mean insertion delay 2.4 ns at ss). The flow's stage and the trial recorded in "Clock tree trial on run 8's placement" both start from the tree builder's tree and edit it. This third attempt builds the whole ``clk`` tree from a plan of our own, with every level placed and sized by script, to see whether a tree that is balanced by construction does better. It ran on run 9's ``3_place.odb`` through the clock-tree stage and is kept out of the flow.
 
 Method
 ------
