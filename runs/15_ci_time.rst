@@ -120,8 +120,13 @@ Each run was a clean clone with an empty HOME, ``PDK_ROOT`` and ``FLOW_HOME`` pa
      - placement took 1,214
      - 1,589
      - about 12
+   * - 9f1301c (main)
+     -
+     - placement took 1,100
+     - 1,424
+     - below 1 at the start, this run only
 
 Open
 ----
 
-CI takes about 21 minutes on a quiet machine: synthesis, about 1,000 s of global placement and 185 s of checks. The checks were left as they are. Placement without its timing-driven passes would save about 14 minutes, but CI would then no longer run the release flow's repair and rebuffer code. A different memory allocator might shorten the rebuffer, but it is not a package the project uses, and whether the result stays identical was not tested. Changing the placement stage itself would change the release flow and its databases.
+CI takes 21 to 24 minutes on a quiet machine: synthesis, 1,000 to 1,100 s of global placement and 185 s of checks. The checks were left as they are. Placement without its timing-driven passes would save about 14 minutes, but CI would then no longer run the release flow's repair and rebuffer code. A different memory allocator might shorten the rebuffer, but it is not a package the project uses, and whether the result stays identical was not tested. Changing the placement stage itself would change the release flow and its databases.

@@ -47,7 +47,7 @@ Figures before the clock tree rest on ideal clocks and wire estimates, and every
 
 What is open, in [signoff/pending](signoff/pending) and above:
 - The clock-tree class is open (`own:clock_tree` in `signoff/pending`), so the project holds revision A as not signed off, and `make signoff` ends with an error on the project's own clock-tree check although both sign-off runs pass. The `clk` tree misses the targets that the specification derives from the timing budget (skew 0.40 ns and mean insertion 2.4 ns at ss): it measures 1.050 ns and 3.44 ns. Three attempts are recorded: the redesign that took insertion from 4.50 to 3.44 ns ([clock tree record](runs/07_clock_tree.rst)), a trial that rebuilt the leaves' parents and cut insertion at the tree stage to 3.22 ns but raised skew to 0.86 ns ([trial record](runs/13_clock_tree_trial.rst)), and a tree built wholly from an own plan, which reached 3.99 to 4.59 ns with 0.87 to 1.53 ns of skew at the tree stage ([plan record](runs/14_clock_tree_plan.rst)). The flow keeps its tree. The upper branch stages of these trees drive 0.7 to 1.3 mm of clock wire each from one `clkbuf_16` (0.5 to 0.9 ns at ss), and the distance from the west pin alone bounds a balanced tree near 2.3 to 2.5 ns at ss, so the insertion target has no margin on this floorplan. In run 9's routed tree the latest sinks hang on the two clock repeaters that A's ECO stage adds for B's slew limit. Revision B freezes this tree, so a new tree needs a new revision. Sign-off's port skew of `clk` at ss is 0.488 ns against its 0.5 ns.
-- CI takes about 21 minutes on a quiet machine (1,269 s for a clean clone with an empty HOME, with the CI targets as in 88390de), not 20, and 26 to 29 minutes when two CI runs shared the machine (1,589 s for 47e0ef5, and 1,743 s for the same CI targets in another clone beside it). Global placement takes 16 minutes on a quiet machine. It wrote the same database at 1, 4, 8, 12 and 14 threads, and on a quiet machine took 16 to 17 minutes at 1, 4 and 8 threads, because its first timing-driven pass (about 14 minutes, most of it rebuffering) runs on one thread. Beside other jobs it takes up to 23 minutes. The measurements are in the [CI record](runs/15_ci_time.rst).
+- CI takes 21 to 24 minutes on a quiet machine (clean clones with an empty HOME: 1,269 s with the CI targets as in 88390de, and 1,424 s for 9f1301c, whose global placement took 1,100 s), not 20, and 26 to 29 minutes when two CI runs shared the machine (1,589 s for 47e0ef5, and 1,743 s for the same CI targets in another clone beside it). Global placement takes 16 minutes on a quiet machine. It wrote the same database at 1, 4, 8, 12 and 14 threads, and on a quiet machine took 16 to 17 minutes at 1, 4 and 8 threads, because its first timing-driven pass (about 14 minutes, most of it rebuffering) runs on one thread. Beside other jobs it takes up to 23 minutes. The measurements are in the [CI record](runs/15_ci_time.rst).
 - The bench's ten runs took 30.2 s in the last sign-off of A in run 9 (31.0 s in B's) and 35.3 s in A's release run, which shared the machine with B's and with clock-tree trials, against an aim of about 25 s. The same bench binary, run three times serially on a machine at load 1 to 4 (after run 9), took 28.6, 29.2 and 23.8 s for the ten runs, and the best of three passes of each run sums to 22.1 s, so a single pass varies by about a fifth. The rest of the time lies in the kit's SRAM model, whose timed processes cost most of an idle cycle, and in the ring frames and slots that the checks need ([bench record](runs/10_bench_speed.rst)). The three surviving mutants (22, 90, 101) cannot be seen at the ports, and each is listed with its reason in [the bench record](runs/10_bench_speed.rst).
 - 5,914 antenna diodes remain (7% of the placed cells), 5,901 of them on nets that reach no SRAM input.
 - Every detailed route of an ECO computes pin access for the whole block, so even revision B's second round (39 cells) takes about 10 minutes. B's first round stopped once on a pin without an access point (DRT-1231) and passed on its second start with that net rerouted ([revision B record](runs/09_revision_b.rst)).
