@@ -1,4 +1,5 @@
-.PHONY: checks checks-rtl checks-reset checks-loop checks-handshake checks-scan checks-hold checks-clock checks-floorplan checks-faults
+.PHONY: checks checks-rtl checks-reset checks-loop checks-handshake checks-scan checks-hold checks-clock checks-eco-clock \
+	checks-floorplan checks-faults
 
 # Database on which hold repair's share of the cell area is measured.
 HOLD_DB ?= $(BUILD_DIR)/6_final.odb
@@ -6,7 +7,11 @@ HOLD_DB ?= $(BUILD_DIR)/6_final.odb
 # Routed database whose clock trees are measured.
 CLOCK_DB ?= $(BUILD_DIR)/6_final.odb
 
-checks: checks-reset checks-loop checks-handshake checks-scan checks-hold checks-clock checks-floorplan
+# Databases before and after the ECO stage, between which no clock cell may appear.
+ECO_BEFORE_DB ?= $(BUILD_DIR)/5_skew.odb
+ECO_AFTER_DB ?= $(BUILD_DIR)/5_2_eco.odb
+
+checks: checks-reset checks-loop checks-handshake checks-scan checks-hold checks-clock checks-eco-clock checks-floorplan
 checks-rtl: checks-reset checks-loop checks-handshake
 
 # RESET WITH UNKNOWN STARTING STATE
@@ -33,6 +38,10 @@ checks-hold:
 checks-clock:
 	python3 scripts/clock_report.py --odb $(CLOCK_DB) --sdc $(SDC_FUNC) --sram-lib $(SRAM_LIB) --out runs/clock_tree.rst --record
 
+# NO CLOCK CELLS FROM THE ECO STAGE
+checks-eco-clock:
+	$(OPENROAD) -python checks/eco_clock.py $(ECO_BEFORE_DB) $(ECO_AFTER_DB) --record
+
 # FLOORPLAN, PORT REGISTERS AND SCAN CHAINS
 # The placed database is checked, then each database that the fault script spoils from it.
 checks-floorplan:
@@ -41,4 +50,4 @@ checks-floorplan:
 # SPOILED INPUTS
 # Each check must fail on its own spoiled input from tests/cases.
 checks-faults:
-	python3 checks/faults.py --hold-db $(HOLD_DB) --clock-db $(CLOCK_DB)
+	python3 checks/faults.py --hold-db $(HOLD_DB) --clock-db $(CLOCK_DB) --eco-before-db $(ECO_BEFORE_DB)

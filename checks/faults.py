@@ -10,9 +10,10 @@ CASES = common.ROOT / "tests" / "cases"
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
 
 parser = argparse.ArgumentParser()
-parser.add_argument("checks", nargs="*", default=["reset", "loop", "handshake", "scan", "hold", "clock"])
+parser.add_argument("checks", nargs="*", default=["reset", "loop", "handshake", "scan", "hold", "clock", "eco_clock"])
 parser.add_argument("--hold-db", default=str(common.ROOT / "build" / "jeddah_eq" / "6_final.odb"))
 parser.add_argument("--clock-db", default=str(common.ROOT / "build" / "jeddah_eq" / "6_final.odb"))
+parser.add_argument("--eco-before-db", default=str(common.ROOT / "build" / "jeddah_eq" / "5_skew.odb"))
 parser.add_argument("--out", default=str(common.BUILD / "faults"))
 args = parser.parse_args()
 
@@ -97,10 +98,21 @@ def clock_case():
             "--out", str(folder / "clock_tree.rst")], text
 
 
+# The spoiled copy of the database before the ECO stage stands in for the database after it.
+def eco_clock_case():
+    spoiler, text = expected("eco_clock_faults")
+    folder = out / "eco_clock"
+    folder.mkdir(parents=True, exist_ok=True)
+    spoiled = folder / "extra_clock_buffer.odb"
+    if run([*OPENROAD, "-python", str(spoiler), args.eco_before_db, str(spoiled)], folder / "spoil.log") != 0:
+        raise RuntimeError(f"could not add a clock buffer to {args.eco_before_db}")
+    return [*OPENROAD, "-python", "checks/eco_clock.py", args.eco_before_db, str(spoiled)], text
+
+
 # DEMONSTRATIONS
 # Each check must fail on its spoiled input, and for the reason that the case expects.
 cases = {"reset": reset_case, "loop": loop_case, "handshake": handshake_case, "scan": scan_case, "hold": hold_case,
-         "clock": clock_case}
+         "clock": clock_case, "eco_clock": eco_clock_case}
 failed = 0
 out.mkdir(parents=True, exist_ok=True)
 for name in args.checks:

@@ -18,16 +18,18 @@ CORNER_RC = {"ss": "max", "tt": "nom", "ff": "min"}
 
 # TARGETS (ns)
 # "SRAM pins" bounds the SRAM clock pins' mean arrival against the flops' mean, either way.
+# The ss and tt skew targets bound the whole tree, while the ff target is derived for neighbouring
+# flops on a link, so it bounds the link skew.
 TARGETS = {
     "clk": {
-        "ss_100C_1v60": {"skew": 0.40, "SRAM pins": 0.25, "insertion delay": 2.4},
-        "tt_025C_1v80": {"skew": 0.23, "SRAM pins": 0.25, "insertion delay": 1.35},
-        "ff_n40C_1v95": {"skew": 0.15, "SRAM pins": 0.25, "insertion delay": 0.9},
+        "ss_100C_1v60": {"tree skew": 0.40, "SRAM pins": 0.25, "insertion delay": 2.4},
+        "tt_025C_1v80": {"tree skew": 0.23, "SRAM pins": 0.25, "insertion delay": 1.35},
+        "ff_n40C_1v95": {"link skew": 0.15, "SRAM pins": 0.25, "insertion delay": 0.9},
     },
     "ring_clk": {
-        "ss_100C_1v60": {"skew": 0.20},
-        "tt_025C_1v80": {"skew": 0.20},
-        "ff_n40C_1v95": {"skew": 0.20},
+        "ss_100C_1v60": {"tree skew": 0.20},
+        "tt_025C_1v80": {"tree skew": 0.20},
+        "ff_n40C_1v95": {"tree skew": 0.20},
     },
 }
 
@@ -36,8 +38,7 @@ class Unmeasured(Exception):
     pass
 
 
-# Each sink's rising-edge arrival at one corner, with the SDC's derates and propagated clocks.
-# Flops, SRAM clock pins and clock gates are kept apart; the gates are no sinks.
+# One corner with the SDC's derates and propagated clocks
 MEASURE = r"""
 read_db {odb}
 read_liberty {cell_lib}
@@ -46,28 +47,90 @@ set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
 {parasitics}
-foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {{
-  if {{[get_property $pin direction] ne "input"}} continue
+"""
+
+# Each sink's rising-edge arrival, the arrival at the output of its leaf's parent, and the links.
+# Flops, SRAM clock pins and clock gates are kept apart; the gates are no sinks.
+SINKS = r"""
+set flop_pins {}
+set parents {}
+foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
+  if {[get_property $pin direction] ne "input"} continue
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set master [$inst getMaster]
   set cell [$master getName]
-  if {{[$master isBlock]}} {{
+  if {[$master isBlock]} {
     set kind sram
-  }} elseif {{[regexp {{dlclkp_}} $cell]}} {{
+  } elseif {[regexp {dlclkp_} $cell]} {
     set kind gate
-  }} else {{
+  } else {
     set kind flop
-  }}
-  set edge [expr {{[get_property $pin lib_pin_name] eq "CLK_N" ? "fall" : "rise"}}]
+    dict set flop_pins [$inst getName] [get_full_name $pin]
+  }
+  set edge [expr {[get_property $pin lib_pin_name] eq "CLK_N" ? "fall" : "rise"}]
   set clocks [get_property $pin clocks]
-  if {{![llength $clocks]}} {{
+  if {![llength $clocks]} {
     puts "SINK [get_full_name $pin] $kind - - - -"
     continue
-  }}
-  foreach clock $clocks {{
+  }
+  foreach clock $clocks {
     puts "SINK [get_full_name $pin] $kind [get_name $clock] [get_property $pin arrival_max_$edge] [get_property $pin arrival_min_$edge] [get_property $pin slew_max]"
-  }}
-}}
+  }
+
+  # LEAF AND ITS PARENT
+  if {$kind eq "gate"} continue
+  set leaf [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+  if {[llength $leaf] != 1} continue
+  set leaf_cell [get_cells -of_objects $leaf]
+  set leaf_input {}
+  foreach input [get_pins -of_objects $leaf_cell -filter "direction==input"] {
+    if {[get_property $input lib_pin_name] in {A CLK}} {
+      set leaf_input $input
+    }
+  }
+  if {$leaf_input eq ""} continue
+  set parent [get_pins -quiet -of_objects [get_nets -quiet -of_objects $leaf_input] -filter "direction==output"]
+  if {[llength $parent] != 1} continue
+  if {[regexp {inv} [get_property $leaf_cell ref_name]]} {
+    set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+  }
+  foreach clock $clocks {
+    set key "[get_name $clock] [get_full_name $parent]"
+    if {![dict exists $parents $key]} {
+      dict set parents $key 1
+      puts "PARENT $key [get_property $parent arrival_max_$edge]"
+    }
+  }
+}
+
+# FLOP-TO-FLOP LINKS
+# A link runs from a flop's output to another flop's D or SCD pin, either directly or through
+# non-inverting buffers and delay cells only (the cells that hold and design repair insert). Any
+# other cell on the way makes it a logic path, which is left out.
+set block [ord::get_db_block]
+dict for {launch launch_pin} $flop_pins {
+  foreach output [[$block findInst $launch] getITerms] {
+    if {![$output isOutputSignal]} continue
+    set nets [list [$output getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set name [$inst getName]
+        set input [[$load getMTerm] getName]
+        if {[dict exists $flop_pins $name]} {
+          if {$input in {D SCD} && $name ne $launch} {
+            puts "LINK $launch_pin [dict get $flop_pins $name] $input"
+          }
+        } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)[0-9sd]*_[0-9]+$} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+}
 puts "DONE"
 """
 
@@ -100,7 +163,7 @@ def measure(corner, args):
             raise Unmeasured(f"{spef} is missing")
     with tempfile.TemporaryDirectory(prefix="clock_report_") as tmp:
         script = MEASURE.format(odb=args.odb, cell_lib=cell_lib, sram_lib=args.sram_lib, sdc=args.sdc,
-                                parasitics=parasitics(args.routed, rc, spef).replace("{TMP}", tmp))
+                                parasitics=parasitics(args.routed, rc, spef).replace("{TMP}", tmp)) + SINKS
         path = Path(tmp) / "measure.tcl"
         path.write_text(script)
         result = subprocess.run(["openroad", "-no_init", "-exit", str(path)], cwd=ROOT,
@@ -110,20 +173,28 @@ def measure(corner, args):
         sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
         raise Unmeasured(f"openroad failed at corner {corner}")
     sinks = []
+    links = []
+    parents = []
     for line in lines:
+        fields = line.split()
         if line.startswith("SINK "):
-            name, kind, clock, late, early, slew = line.split()[1:7]
+            name, kind, clock, late, early, slew = fields[1:7]
             if kind == "gate":
                 continue
             if clock == "-":
                 raise Unmeasured(f"{name} has no clock at corner {corner}")
             sinks.append((name, kind, clock, float(late), float(early), float(slew)))
+        elif line.startswith("LINK "):
+            links.append(tuple(fields[1:4]))
+        elif line.startswith("PARENT "):
+            parents.append((fields[1], fields[2], float(fields[3])))
     if not sinks:
         raise Unmeasured(f"no clock sinks found at corner {corner}")
-    return sinks
+    return sinks, links, parents
 
 
-def summarize(corner, sinks):
+def summarize(corner, measured):
+    sinks, links, parents = measured
     figures = {}
     for clock in sorted({sink[2] for sink in sinks}):
         mine = [sink for sink in sinks if sink[2] == clock]
@@ -133,35 +204,94 @@ def summarize(corner, sinks):
         if not flops:
             raise Unmeasured(f"clock {clock} reaches no flop at corner {corner}")
         flop_mean = sum(flops) / len(flops)
+
+        # LINKS
+        # Both ends on this clock, so links between the two clocks are left out.
+        arrival = {sink[0]: sink[3] for sink in mine if sink[1] == "flop"}
+        skews = [(arrival[capture] - arrival[launch], launch, capture, pin)
+                 for launch, capture, pin in links if launch in arrival and capture in arrival]
+        worst = max(skews, key=lambda link: abs(link[0])) if skews else None
+
+        # LEAVES' PARENTS
+        parent_arrivals = [parent[2] for parent in parents if parent[0] == clock]
+
         figures[clock, corner] = {
             "flops": len(flops), "SRAM count": len(srams),
             "min": min(late), "insertion delay": sum(late) / len(late), "max": max(late),
-            "skew": max(late) - min(late), "flop skew": max(flops) - min(flops),
+            "tree skew": max(late) - min(late), "flop skew": max(flops) - min(flops),
             "SRAM range": (min(srams), max(srams)) if srams else None,
             "SRAM pins": sum(srams) / len(srams) - flop_mean if srams else None,
             "slew": max(sink[5] for sink in mine),
+            "links": len(skews),
+            "link skew": abs(worst[0]) if worst else None,
+            "worst link": worst,
+            "capture later": max(link[0] for link in skews) if skews else None,
+            "parents": len(parent_arrivals),
+            "parent range": (min(parent_arrivals), max(parent_arrivals)) if parent_arrivals else None,
         }
     return figures
 
 
+def rst_table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
 def table(figures):
-    header = ["clock", "corner", "flops", "SRAM pins", "min (ns)", "mean (ns)", "max (ns)", "skew (ns)",
+    header = ["clock", "corner", "flops", "SRAM pins", "min (ns)", "mean (ns)", "max (ns)", "tree skew (ns)",
               "flop skew (ns)", "SRAM pins (ns)", "SRAM - flops (ns)", "slew (ps)"]
     rows = []
     for (clock, corner), figure in sorted(figures.items()):
         sram_range = figure["SRAM range"]
         rows.append([clock, corner, str(figure["flops"]), str(figure["SRAM count"]),
                      f"{figure['min']:.3f}", f"{figure['insertion delay']:.3f}", f"{figure['max']:.3f}",
-                     f"{figure['skew']:.3f}", f"{figure['flop skew']:.3f}",
+                     f"{figure['tree skew']:.3f}", f"{figure['flop skew']:.3f}",
                      f"{sram_range[0]:.3f} to {sram_range[1]:.3f}" if sram_range else "-",
                      f"{figure['SRAM pins']:+.3f}" if sram_range else "-",
                      f"{figure['slew'] * 1000:.0f}"])
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)), rule]
-    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)) for row in rows]
-    lines.append(rule)
-    return "\n".join(lines) + "\n"
+    return rst_table(header, rows)
+
+
+def link_table(figures):
+    header = ["clock", "corner", "links", "link skew (ns)", "capture later (ns)", "leaves' parents",
+              "parent arrival (ns)", "parent spread (ns)"]
+    rows = []
+    for (clock, corner), figure in sorted(figures.items()):
+        worst = figure["worst link"]
+        parent_range = figure["parent range"]
+        rows.append([clock, corner, str(figure["links"]),
+                     f"{worst[0]:+.3f}" if worst else "-",
+                     f"{figure['capture later']:+.3f}" if worst else "-",
+                     str(figure["parents"]),
+                     f"{parent_range[0]:.3f} to {parent_range[1]:.3f}" if parent_range else "-",
+                     f"{parent_range[1] - parent_range[0]:.3f}" if parent_range else "-"])
+    return rst_table(header, rows)
+
+
+def worst_links(figures):
+    lines = []
+    for (clock, corner), figure in sorted(figures.items()):
+        worst = figure["worst link"]
+        if worst:
+            lines.append(f"- {clock} at {corner}: ``{worst[1]}`` to ``{worst[2]}`` ({worst[3]}), {worst[0]:+.3f} ns")
+    return "\n".join(lines) + "\n" if lines else ""
+
+
+BOUNDS = """\
+The tree skew is the latest less the earliest sink of a clock, over flops and SRAM clock pins. The link
+skew is the largest difference between the capture and launch flop's arrival over the clock's links,
+where a link runs from one flop's output to another flop's D or SCD pin with only non-inverting buffers
+or delay cells between them. A positive value means that the capture flop is clocked later, which costs
+hold margin. The leaves' parents are the cells that drive the leaf buffers, taken at their outputs.
+
+- ``clk`` skew at ss and tt and ``ring_clk`` skew bound the tree skew.
+- ``clk`` skew at ff bounds the link skew. Tree skew at ff and link skew at ss and tt have no target.
+- SRAM pins bound the SRAM clock pins' mean arrival against the flops' mean, either way.
+"""
 
 
 # VERDICT
@@ -216,9 +346,13 @@ def main():
             jobs = {corner: pool.submit(measure, corner, args) for corner in corners}
         for corner, job in jobs.items():
             try:
-                figures.update(summarize(corner, job.result()))
+                measured = summarize(corner, job.result())
             except (Unmeasured, OSError, ValueError) as error:
                 problems.append(f"{corner}: {error}")
+                continue
+            figures.update(measured)
+            if not any(figure["links"] for figure in measured.values()):
+                problems.append(f"{corner}: no flop-to-flop link found")
 
     results = judge(figures)
     passed = not problems and all(result[0] for result in results)
@@ -226,12 +360,17 @@ def main():
     verdict += [f"{'PASS' if ok else 'FAIL'} {name} {value} {limit}" for ok, name, value, limit in results]
     verdict.append(f"clock_report: {'PASS' if passed else 'FAIL'}")
 
-    text = table(figures) + "\n" if figures else ""
     out = ROOT / args.out
     out.parent.mkdir(parents=True, exist_ok=True)
     title = "Clock trees"
-    source = f"Written by scripts/clock_report.py (make checks-clock) from {Path(args.odb).name}.\n\n"
-    out.write_text(f"{title}\n{'=' * len(title)}\n\n{source}" + text + "\n::\n\n" + "".join(f"    {line}\n" for line in verdict))
+    report = [f"{title}\n{'=' * len(title)}\n",
+              f"Written by scripts/clock_report.py (make checks-clock) from {Path(args.odb).name}.\n", BOUNDS]
+    if figures:
+        report += ["Sinks\n-----\n", table(figures),
+                   "Links and leaves' parents\n-------------------------\n", link_table(figures), worst_links(figures)]
+    report += ["Verdict\n-------\n", "::\n\n" + "".join(f"    {line}\n" for line in verdict)]
+    out.write_text("\n".join(report))
+    text = table(figures) + "\n" + link_table(figures) + "\n" if figures else ""
     sys.stdout.write(text + "".join(f"{line}\n" for line in verdict))
 
     if args.record:
