@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and nine faults were shown with a failing case. A second review of the plan added R10 to R14. The table keeps each finding, its fix as it stands in the specification, and the bench run or flow run that covers it. Bench runs are the ``+test=`` names of ``tb/jeddah_eq_tb.sv``. Flow runs are recorded under ``runs/``.
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and nine faults were shown with a failing case. A second review of the plan added R10 to R14, and the review of the rebuilt ``clk`` tree before its first detailed route added R15 to R20. The table keeps each finding, its fix as it stands in the specification, and the bench run or flow run that covers it. Bench runs are the ``+test=`` names of ``tb/jeddah_eq_tb.sv``. Flow runs are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,33 @@ The plan was reviewed against the requirements before any design work, by review
      - A core reset between the two halves of a bit left the front end holding the odd half, which the sink took as the even half of bit 0. Every later bit joined the odd half of one bit to the even half of the next, and neither the constant-modulus error nor the detector shows it.
      - The interface makes ``rst_n`` the reset of the sample stream for the front end. It drops a held beat and resumes with an even half. The reference model counts beats from an even half after every reset.
      - ``core_reset``: a core reset between the two halves of a bit, with the source restarted at an even beat and the decisions after it against the model.
+   * - R15
+     - high
+     - The farthest ``clk`` sink (``lane[1].u_lane/cross_qi[2]_reg``, 3.18 mm from the pin) arrives at 2.53 ns at ss with the specification's own stage figures and at about 2.74 ns with run 9's measured stages. Balancing only delays parents, so no tree of this structure reaches the 2.4 ns mean insertion target.
+     - None in this revision. The target stays as derived, because it follows from the timing budget, and the miss stays in ``signoff/pending`` with its figure. The rebuilt tree is held to run 9's 3.44 ns instead.
+     - RUN_FIGURE_R15
+   * - R16
+     - medium
+     - A scan link whose two flops hang on different leaves' parents (``lane[0].u_lane/imag_sum[20]_reg`` to ``delay_write_data[0]_reg``) shares only the root buffer. At ff the 5% derate on the unshared tree costs up to 0.125 ns, so such a link can miss hold with revision B's 60 ps while its link skew passes 0.15 ns. Run 9 has 1,187 such links.
+     - The specification now states that the ff link target assumes a shared parent, and that a link across parents relies on hold repair. Hold itself is judged by sign-off at ff with the derates, for both revisions.
+     - RUN_FIGURE_R16
+   * - R17
+     - medium
+     - Run 9's tree, balanced at ss as planned, gives 0.338 ns at ss but 0.230 to 0.242 ns at tt, because the skew left under each parent and the delay cells scale by 0.68 to 0.72 from ss to tt, not by the 0.57 that the tt target assumes.
+     - None to the target, which stays as derived. The tt figure is measured on the routed tree and a miss goes into ``signoff/pending``.
+     - RUN_FIGURE_R17
+   * - R18
+     - medium
+     - Clock nets that the estimate holds under 0.6 ns routed up to 1.66 times slower in run 9 (``gate_clock_11``), so a net at the clock-tree stage's bound could reach the 0.85 ns at which the ECO stage repeats it.
+     - The global-route stage gives every net of a leaves' parent or of a leaf whose loads pass 0.5 ns at ss on global-route parasitics a repeater before timing repair, the skew stage repeats any clock net over 0.85 ns on extracted parasitics, and ``make checks-eco-clock`` fails if the ECO stage adds a clock cell.
+     - RUN_FIGURE_R18
+   * - R19
+     - low
+     - ``ring_clk`` links have 0.20 ns of clock-to-output less 0.037 ns of hold and revision B's 60 ps, which leaves 0.18 ns, so a ring tree right at its 0.20 ns target would miss hold on a link with no logic.
+     - None to the target, which stays as derived. The ring tree measures far below it, and hold is judged by sign-off.
+     - RUN_FIGURE_R19
+   * - R20
+     - low
+     - The gate taps hang on the root buffer's output, so a path from a gated flop to a free flop shares only about 0.54 ns of the tree and U reaches 1.86 ns, above the 1.7 ns that the setup budget allows at a 0.40 ns skew.
+     - None. The setup budget is judged by sign-off on the routed tree with the derates, and the specification notes that the gated paths share less than the trunk.
+     - RUN_FIGURE_R20

@@ -384,17 +384,32 @@ A reset moves a toggle and the level that announces it within a few nanoseconds 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the west edge. A root buffer beside the pin drives the trunk to the middle of the die, where the root of one H-tree serves the 2,945 flops behind no clock gate. Each of the 14 clock gates is placed at the middle of the flops that it clocks and drives a short tree of its own. A gate takes its clock through a buffer of its own from the point of the trunk or the register tree that lets its flops arrive with the free flops, and ``clkbuf_2`` cells at the gate's clock pin take up the rest. The SRAM clock pins hang on copies of the leaf buffers beside their port registers. ``ring_clk`` has a tree of its own. Clock wires use met3 and met4 only.
+``clk`` enters on the west edge. A root buffer beside the pin drives the trunk to the middle of the die, where the root of one H-tree serves the 2,945 flops behind no clock gate. Each of the 14 clock gates is placed at the middle of the flops that it clocks and drives a short tree of its own. A gate takes its clock through a buffer of its own from the point of the trunk or the register tree that lets its flops arrive with the free flops, and no later. The SRAM clock pins hang on copies of the leaf buffers beside their port registers. ``ring_clk`` has a tree of its own. Clock wires are routed on met3 and met4, apart from the pin connections of the leaf nets.
+
+The tree builder's leaves are reworked before the tree is balanced, because the routed trees of runs 8 and 9 showed that their faults arise below the builder's last level.
+
+- A leaf that spans more than 100 um (half perimeter) is split at the median of its longer side, and each leaf is moved to the middle of its pins. A flop that the builder left on a branch net goes to the nearest leaf below that branch.
+- Each leaf is the smallest of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` that drives its load with an edge under about 0.25 ns at ss. The parents drive 10 to 30 leaves, and their stage is the slowest of the tree, so a smaller leaf input shortens every path.
+- The leaves of one parent are grouped by the band between the macro rows in which they lie, and a group of more than 16 leaves is halved. The group nearest the parent keeps it, and every other group gets a copy of the parent beside it, driven from the same net. Every leaf therefore keeps the same number of stages from the root, and no parent net crosses a macro row. In run 9 the two nets that crossed one were routed at 1.6 and 3.7 mm against 1.2 mm estimated, half of it on met1 and met2.
+
+The tree is balanced where the gated trees and the register tree meet the leaves' parents, not at the gates. For every parent the mean late arrival of its sinks at ss is measured, and every parent that is early on a target by more than 0.1 ns gets a delay cell at its input (``clkbuf_2`` or a ``clkdlybuf4s`` cell, never more delay than is missing), or becomes a ``clkbuf_8`` where less than a cell's delay is missing. This is done twice.
+
+- At the clock-tree stage, on placement parasitics, up to 0.15 ns below the latest parent, in at most four rounds, with the target lowered where needed so that the padding keeps the mean insertion delay at ss at or under 3.38 ns (run 9's tree estimated 3.419 ns here with the wire model below and routed at 3.443 ns). The clock wires are estimated at 0.173 fF and 0.232 ohm a micron, the average of run 9's extracted clock wires, where the platform's met3 figure of 0.215 fF made the tree look 0.25 ns slower than it routed.
+- On the routed and extracted database, in a stage of its own ahead of the ECO stage, when the tree skew at ss exceeds 0.36 ns (0.40 ns less 0.04 ns for the ECO stage), in at most two rounds, each extracted again, padded, routed incrementally. The target is again 0.15 ns below the latest parent, lowered where needed so that the padding keeps the mean insertion delay at ss under 3.40 ns.
+
+The global-route stage does not balance, since its estimate of the early end of run 9's tree was 0.25 ns late, but it repeats every net of a leaves' parent or of a leaf whose loads pass 0.5 ns of transition at ss on the global routes with a ``clkbuf_16`` at the middle of those loads, since run 9's routed clock edges came out up to 1.66 times their global-route estimate and its only detours were on two parents' nets. The trunk and branch nets run on met3 and met4 as estimated. The skew stage repeats any clock net, of any level, that still passes 0.85 ns on extracted parasitics. So no net reaches the 0.85 ns at which the ECO stage would repeat it for revision B's 1.0 ns limit, and the ECO stage must add no clock cell (``make checks-eco-clock`` fails if it does). Revision B freezes whatever these steps leave.
+
+The balance target lies below the latest parent, and not at it, so that the insertion delay does not rise above run 9's 3.44 ns at ss; the tree skew at ss is then the 0.15 ns above the target plus the spread of the leaves under one parent, about 0.1 ns, where the insertion limit lets the target stand. The latest parents are not made faster: the skew that the late end leaves is the tree's remaining miss.
 
 The targets below come from the timing budget. U is the insertion delay below the last buffer that two sinks share. On a path between two branches the 5% derates act on U twice (late launch, early capture), so such a path pays its skew plus 0.10 U, and common-path pessimism removal returns the rest.
 
 - Skew at ss. Sign-off holds every register on a port path within 500 ps of the mean arrival (the limit for a block with macros). The port registers move with every placement, so the whole tree is held inside that limit. We keep 0.10 ns of it for revision B, whose hold buffers and resized cells load the frozen tree, which gives 0.40 ns.
-- Insertion delay at ss. The worst setup path of run 7 at ss needs 11.71 ns for clock-to-output, logic and setup, out of the 12.28 ns left after the specification's setup uncertainty (0.38 ns). The tree may therefore cost a path 0.57 ns. With 0.40 ns of skew, 0.10 U may take 0.17 ns, so U must stay below 1.7 ns. Every sink shares the root buffer and the trunk, about 0.7 ns, so the mean insertion delay may be 2.4 ns.
+- Insertion delay at ss. The worst setup path of run 7 at ss needs 11.71 ns for clock-to-output, logic and setup, out of the 12.28 ns left after the specification's setup uncertainty (0.38 ns). The tree may therefore cost a path 0.57 ns. With 0.40 ns of skew, 0.10 U may take 0.17 ns, so U must stay below 1.7 ns. Every sink shares the root buffer and the trunk, about 0.7 ns, so the mean insertion delay may be 2.4 ns. The gate taps hang on the root buffer's output, so a path between a gated flop and a free flop shares only about 0.54 ns and its U can reach 1.86 ns; such paths are judged by sign-off's setup check with the derates.
 - The insertion target sits at the floor that distance sets. The farthest ``clk`` sink lies 3.17 mm from the pin, a chain of ``clkbuf_16`` covers about 1 mm in 0.45 ns at ss, and the root buffer, a leaf and its parent add about 1.1 ns, so a balanced tree fed from the west pin cannot reach much below 2.3 to 2.5 ns. The trees built so far reach 3.2 to 4.6 ns (the run records "Clock tree redesign", "Clock tree trial on run 8's placement" and "Clock tree from a plan").
-- Skew at ff. Revision B raises hold uncertainty to 60 ps. A path with no logic (a scan link from Q to SCD, or a delay register) starts with 0.19 ns of clock-to-output (``sky130_fd_sc_hd__sdfxtp_1`` on a short wire, 5% early) and has a hold requirement of -0.04 ns. That leaves 0.17 ns for the clock. Such links join neighbouring flops, which share all but the leaf buffer, and 5% on the leaf costs about 0.015 ns, which gives 0.15 ns.
+- Skew at ff. Revision B raises hold uncertainty to 60 ps. A path with no logic (a scan link from Q to SCD, or a delay register) starts with 0.19 ns of clock-to-output (``sky130_fd_sc_hd__sdfxtp_1`` on a short wire, 5% early) and has a hold requirement of -0.04 ns. That leaves 0.17 ns for the clock. Such links join neighbouring flops, which share all but the leaf buffer, and 5% on the leaf costs about 0.015 ns, which gives 0.15 ns. The target assumes that the two flops of a link share their leaf's parent. A link across two parents shares less of the tree (run 9 had 1,187 such links, some sharing only the root buffer), and the 5% derate on the part that is not shared can cost up to 0.125 ns at ff, so such a link may need hold cells while its link skew passes; its hold is judged by sign-off at ff, with revision B's 60 ps, for both revisions.
 - The tt targets and the insertion delay at ff have no limit of their own. They follow from the ss figures by the ratios that run 7 measured between corners (skew 0.57 at tt, insertion delay 0.56 at tt and 0.37 at ff).
 
-``scripts/clock_report.py`` (``make checks-clock``) measures every sink on the routed database at the three corners and fails on a target that is missed or cannot be measured. Arrivals are the late arrivals of the active edge with the SDC's derates, and clock gates are not counted as sinks. The SRAM pin figures rest on the typical-only SRAM model and are estimates.
+``scripts/clock_report.py`` (``make checks-clock``) measures every sink on the routed database at the three corners and fails on a target that is missed or cannot be measured. Arrivals are the late arrivals of the active edge with the SDC's derates, and clock gates are not counted as sinks. The skew targets at ss and tt and the ``ring_clk`` target bound the tree skew, the latest less the earliest sink of the whole tree. The ff target bounds the link skew, the largest difference in arrival between the two flops of a link. A link is a flop output that reaches the D or SCD pin of another flop with nothing between them but non-inverting buffers and delay cells. The tree skew at ff and the spread of arrival at the outputs of the leaves' parents are reported without a target. The SRAM pin figures rest on the typical-only SRAM model and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +418,7 @@ The targets below come from the timing budget. U is the insertion delay below th
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk`` skew, flops and SRAM clock pins
+   * - ``clk`` skew, whole tree of flops and SRAM clock pins at ss and tt, flop links at ff
      - 0.40 ns
      - 0.23 ns
      - 0.15 ns
@@ -423,6 +438,8 @@ The targets below come from the timing budget. U is the insertion delay below th
 The SRAM clock pins hang on copies of the leaf buffers that clock their port registers, so the paths into and out of the macro need no skew margin of their own. Port budgets count from the mean arrival at the registers, so chip integration must match the insertion delay in the clocks of the neighbors. The ring shift register passes each bit from flop to flop with no logic between them, so ``ring_clk`` skew must stay well below one clock-to-output delay to avoid hold cells in the chain.
 
 The script also reports the worst clock-pin slew of each clock. It has no target here, because sign-off judges slew.
+
+The ECO stage must add no clock cell, because a cell added after the clock-tree stage is not balanced against the rest of the tree. ``checks/eco_clock.py`` (``make checks-eco-clock``) compares the routed database before the ECO stage with the one after it. It fails on a clock cell that was added or resized and on a clock load that hangs on a new driver. Clock nets are the nets typed CLOCK and every net that the clock ports reach through buffers, inverters, delay cells and clock gates.
 
 Power
 -----

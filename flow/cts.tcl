@@ -1,6 +1,12 @@
 read_db $::env(BUILD_DIR)/3_place.odb
 source flow/setup.tcl
 read_sdc $::env(SDC_FUNC)
+
+# CLOCK WIRE MODEL
+# The platform models clock wires as met3 at 0.215 fF/um. Run 9's routed clock wires, extracted at the max
+# corner, average 0.173 fF/um (met1 to met4, coupling included) and 0.232 ohm/um on met3 and met4, so the
+# tree was estimated 0.25 ns slower than it routed.
+set_wire_rc -clock -resistance 2.32e-4 -capacitance 1.73e-4
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS OFF THE TREE
@@ -246,6 +252,135 @@ foreach entry $sram_clocks {
   incr index
 }
 
+# LEAF SIZES
+# The tree builder makes every leaf a clkbuf_16, whose input loads the parent with 7.5 fF where a clkbuf_8
+# has 3.9 fF and a clkbuf_4 2.1 fF. The parents drive 10 to 30 leaves and their stage is the slowest of the
+# tree, so each leaf gets the smallest of the three that drives its load, estimated as 2.5 fF a clock pin and
+# 0.2 fF a micron of half perimeter, with an edge under about 0.25 ns at ss. SRAM clock pins keep theirs.
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {[[$leaf getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16" || [$leaf getSourceType] ne "TIMING"} continue
+  set pins [cts_leaf_pins $net]
+  if {![llength $pins] || [lsearch -glob [lmap pin $pins {[[[lindex $pin 2] getInst] getMaster] isBlock}] 1] >= 0} continue
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set load [expr {2.5 * [llength $pins] + 0.2 * $span}]
+  if {$load < 25} {
+    $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  } elseif {$load < 60} {
+    $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  } else {
+    continue
+  }
+  incr resized
+}
+puts "cts: $resized leaves made smaller"
+
+# PARENTS BESIDE THEIR LEAVES
+# The split and moved leaves stay on the parent that the tree builder gave them, which can sit across a macro
+# row from them. The router then takes that net around the macros, and one such net in run 8 had a 1.9 ns
+# edge. The leaves of each parent are grouped by the band between the macro rows in which they lie, and a
+# group of more than 16 leaves, or one that spans more than 600 um (half perimeter), is halved at the
+# median of its longer side, until no group is left to halve. The group
+# nearest the parent keeps it, and every other group gets a copy of the parent beside it, driven from the
+# same net, so that every leaf keeps the same number of stages from the root.
+source flow/clock_balance.tcl
+
+set row_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend row_edges [$box yMin] [$box yMax]
+}
+set row_edges [lsort -integer -unique $row_edges]
+
+proc cts_band {y} {
+  set band 0
+  foreach edge $::row_edges {
+    if {$y >= $edge} { incr band }
+  }
+  return $band
+}
+
+proc cts_groups {leaves} {
+  set bands [dict create]
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    dict lappend bands [cts_band $y] [list $x $y $leaf]
+  }
+  set groups {}
+  set pending [dict values $bands]
+  while {[llength $pending]} {
+    set pending [lassign $pending points]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] > 16 || ([llength $points] > 1 && $width + $height > 600000)} {
+      set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+      set half [expr {[llength $sorted] / 2}]
+      lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    } else {
+      lappend groups $points
+    }
+  }
+  return $groups
+}
+
+set copies 0
+set tree_roots [list [[$block findBTerm clk] getNet]]
+foreach entry $gates {
+  lappend tree_roots [[[lindex $entry 0] findITerm GCLK] getNet]
+}
+dict for {parent leaves} [clock_leaf_parents_below $tree_roots] {
+  if {![clock_is_buffer $parent]} continue
+  set parent_net [clock_output $parent]
+  set loads 0
+  foreach iterm [$parent_net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads != [llength $leaves]} continue
+  set groups [cts_groups $leaves]
+  if {[llength $groups] < 2} continue
+  lassign [$parent getLocation] parent_x parent_y
+  set nearest ""
+  foreach points $groups {
+    set distance [expr {[tcl::mathop::+ {*}[lmap point $points {expr {abs([lindex $point 0] - $parent_x) + abs([lindex $point 1] - $parent_y)}}]] / [llength $points]}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $points
+      set nearest_distance $distance
+    }
+  }
+  foreach points $groups {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$points eq $nearest} continue
+    set feed [[$parent findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$parent getMaster] "clock_parent_$copies"]
+    set copy_net [odb::dbNet_create $block "clock_parent_net_$copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm X] connect $copy_net
+    $copy setSourceType TIMING
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach point $points {
+      set leaf [lindex $point 2]
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $copy_net
+    }
+    incr copies
+  }
+}
+puts "cts: $copies parents copied beside their leaves"
+
 proc cts_gate_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -360,43 +495,27 @@ foreach entry $gates {
   incr index
 }
 
-# CLOCK GATE BALANCE
-# A gated group that is still early gets buffers at its gate's clock pin, one a round, until the mean arrival
-# of its flops is within 0.05 ns of the mean of the flops behind no gate. Arrivals are in ns.
+# CLOCK BALANCE AT PLACEMENT
+# The gated trees and the register tree meet at the leaves' parents, so the balance acts there and not at
+# the gates: every parent whose sinks arrive more than 0.1 ns before the target gets a delay cell at its
+# input (flow/clock_balance.tcl). The target is 0.15 ns before the latest parent's mean, fixed before the
+# first of at most four rounds, and lowered where needed so that the mean insertion delay of clk at ss stays
+# at or under 3.38 ns. With the calibrated clock wire model above, run 9's tree estimated a mean of 3.419 ns
+# here and routed at 3.443 ns, so the cap leaves the routed tree under run 9's figure; the skew stage after
+# routing pads again on extracted parasitics, capped at 3.40 ns.
 estimate_parasitics -placement
-set sinks {}
-foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
-  if {[get_property $pin direction] ne "input"} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[regexp {dlclkp_} [[[$iterm getInst] getMaster] getName]]} continue
-  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} continue
-  lappend sinks [list $pin [cts_gate_of $iterm]]
-}
-set balance_buffers 0
-for {set round 0} {$round < 8} {incr round} {
-  set free {}
-  set gated [dict create]
-  foreach sink $sinks {
-    lassign $sink pin gate
-    set arrival [get_property $pin arrival_max_rise]
-    if {$gate eq ""} { lappend free $arrival } else { dict lappend gated $gate $arrival }
-  }
-  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-  set inserted 0
-  dict for {gate arrivals} $gated {
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$target - $mean < 0.05} continue
-    lassign [$gate getLocation] x y
-    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name gate_balance -net_name gate_balance
-    incr inserted
-  }
-  if {!$inserted} break
-  incr balance_buffers $inserted
+lassign [clock_balance_target clk 0.15 3.38 0.1] target insertion predicted
+puts [format "cts: balance target %.3f ns, mean insertion %.3f ns, at most %.3f ns after padding" $target $insertion $predicted]
+for {set round 0} {$round < 4} {incr round} {
+  if {![clock_balance_round clk 0.1 $target clock_balance]} break
   estimate_parasitics -placement
 }
-puts "cts: $balance_buffers buffers put ahead of early clock gates"
+estimate_parasitics -placement
+set means [clock_parent_means clk]
+set arrivals [clock_sink_arrivals clk]
+puts [format "cts: leaves' parents from %.3f to %.3f ns, sinks from %.3f to %.3f ns, mean insertion %.3f ns at ss" \
+  [lindex $means end 1] [lindex $means 0 1] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 
 # TIMING REPAIR ON THE BUILT TREE
 # The SDC is read again so that port delays count from the registers' mean clock arrival.

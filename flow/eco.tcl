@@ -15,15 +15,15 @@ proc extract_corners {name} {
 # extract_parasitics rewrites the wires that it reads, and the rewrite breaks routing rules, so the routed
 # database is extracted in a session of its own and the repair session reads the SPEF files.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  read_db $::env(BUILD_DIR)/5_route.odb
+  read_db $::env(BUILD_DIR)/5_skew.odb
   source flow/setup.tcl
   file mkdir $eco_dir
-  extract_corners 5_route
+  extract_corners 5_skew
   exit
 }
 
 set start [clock seconds]
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/5_skew.odb
 set ::corners {slow typ fast}
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -38,7 +38,7 @@ proc read_corners {name} {
     read_spef -corner $corner $::eco_dir/$name.$rules.spef
   }
 }
-read_corners 5_route
+read_corners 5_skew
 
 # Writes the slew, capacitance and fanout violators of every corner to a report, and prints the count,
 # the worst pin and the setup and hold slack of each corner. Returns the number of violators.

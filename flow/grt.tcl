@@ -26,6 +26,32 @@ global_route -congestion_iterations 100 -verbose \
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+# SLOW CLOCK NETS ON GLOBAL ROUTES
+# The global routes show the detours around the macros that the clock-tree stage cannot see. Revision B
+# holds every net to 1.0 ns and A's ECO stage repeats nets over 0.85 ns, so any net of a leaves' parent or
+# of a leaf whose loads pass 0.5 ns at ss on the global routes gets a clkbuf_16 at the middle of those loads
+# here: run 9's routed clock edges came out up to 1.66 times their global-route estimate, and its only
+# detours were on two parents' nets. The trunk and branch nets are left to the skew stage's check at
+# 0.85 ns on extracted parasitics, since they route on met3 and met4 as the clock-tree stage estimates. The detailed placer runs once before
+# the insertion, since insert_buffer crashes in the legalizer's macro test (dpl::Opendp::pointOffMacro)
+# when the legalizer has not run in the session; every cell is legal by then, so nothing moves. The slews
+# are read on global-route parasitics, and the repeaters go in on placement parasitics, since with
+# global-route parasitics each insertion reroutes its nets at once; the incremental global route then
+# routes them all.
+source flow/clock_balance.tcl
+estimate_parasitics -global_routing
+set slow [clock_slow_nets clk 0.5 0]
+estimate_parasitics -placement
+detailed_placement
+global_route -start_incremental
+set repeaters [clock_repeat $slow 0.5 clock_tree_repeater]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set means [clock_parent_means clk]
+puts [format "route: %d clock repeaters, leaves' parents from %.3f to %.3f ns at ss on global routes" \
+  $repeaters [lindex $means end 1] [lindex $means 0 1]]
+
 # REPAIR ON GLOBAL ROUTES
 # Design-rule repair sees the test and scan enables only with their case analysis lifted, since they are
 # constant in both modes. The margins leave room for what detailed routing adds, and the wire length

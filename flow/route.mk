@@ -1,8 +1,9 @@
-.PHONY: cts grt route eco finish gds
+.PHONY: cts grt route skew eco finish gds
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
+skew: $(BUILD_DIR)/5_skew.odb
 eco: $(BUILD_DIR)/5_2_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
@@ -18,7 +19,7 @@ endef
 
 # CLOCK TREE
 $(STAMPS)/cts.sum: FORCE | $(BUILD_DIR)/3_place.odb
-	$(call digest,$(BUILD_DIR)/3_place.odb flow/cts.tcl flow/setup.tcl $(SDC_FUNC) $(SRAM_LIB))
+	$(call digest,$(BUILD_DIR)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/setup.tcl $(SDC_FUNC) $(SRAM_LIB))
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call stage,4_cts,flow/cts.tcl,cts)
@@ -31,7 +32,7 @@ GRT_SETUP_FLOOR ?= -0.1
 export GRT_SETUP_FLOOR
 
 $(STAMPS)/grt.sum: FORCE | $(BUILD_DIR)/4_cts.odb
-	$(call digest,$(BUILD_DIR)/4_cts.odb flow/grt.tcl flow/setup.tcl $(SDC_FUNC) $(SRAM_LIB),$(GRT_SETUP_FLOOR))
+	$(call digest,$(BUILD_DIR)/4_cts.odb flow/grt.tcl flow/clock_balance.tcl flow/setup.tcl $(SDC_FUNC) $(SRAM_LIB),$(GRT_SETUP_FLOOR))
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(call stage,5_1_grt,flow/grt.tcl,route)
@@ -45,12 +46,46 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sum
 	$(call stage,5_route,flow/route.tcl,route)
 	mv -f $(BUILD_DIR)/5_route.tmp.odb $@
 
+# CLOCK SKEW BALANCE
+# Each round extracts its database at ss in a session of its own, then measures the clk tree on that SPEF
+# file. While the skew exceeds SKEW_LIMIT, the round puts delay cells in front of the early leaves' parents,
+# routes them and writes skew/round_N.odb, from which the next round starts. The last round writes no
+# database, and the last one written (or the routed database) becomes 5_skew.odb. The logs take the
+# sessions' output rather than -log, because a Tcl error reaches only the output. The limit is the
+# specification's 0.40 ns at ss less 0.04 ns for the repeaters and repairs of the ECO stage. The padding
+# keeps the mean insertion delay at ss under SKEW_INSERTION, 0.04 ns below run 9's 3.44 ns.
+SKEW_LIMIT ?= 0.36
+SKEW_ROUNDS ?= 2
+SKEW_INSERTION ?= 3.40
+export SKEW_LIMIT SKEW_ROUNDS SKEW_INSERTION
+
+$(STAMPS)/skew.sum: FORCE | $(BUILD_DIR)/5_route.odb
+	$(call digest,$(BUILD_DIR)/5_route.odb flow/skew.tcl flow/clock_balance.tcl flow/setup.tcl $(SDC_FUNC),$(SKEW_LIMIT) $(SKEW_ROUNDS) $(SKEW_INSERTION))
+
+$(BUILD_DIR)/5_skew.odb: $(STAMPS)/skew.sum
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/skew
+	@echo "5_skew: started $$(date +%H:%M:%S)"
+	rm -f $(BUILD_DIR)/skew/round_*
+	@export SKEW_DB=$(BUILD_DIR)/5_route.odb SKEW_ROUND=1; \
+	while :; do \
+	    log=$(BUILD_DIR)/logs/5_skew_$$SKEW_ROUND; \
+	    SKEW_EXTRACT=1 $(OPENROAD) flow/skew.tcl > $${log}_rc.log 2>&1 || { tail -n 30 $${log}_rc.log >&2; exit 1; }; \
+	    $(OPENROAD) flow/skew.tcl > $$log.log 2>&1 || { tail -n 30 $$log.log >&2; exit 1; }; \
+	    grep -h '^skew:' $$log.log; \
+	    test -f $(BUILD_DIR)/skew/round_$$SKEW_ROUND.odb || break; \
+	    SKEW_DB=$(BUILD_DIR)/skew/round_$$SKEW_ROUND.odb; \
+	    SKEW_ROUND=$$((SKEW_ROUND + 1)); \
+	done; \
+	cp -f $$SKEW_DB $(BUILD_DIR)/5_skew.tmp.odb
+	mv -f $(BUILD_DIR)/5_skew.tmp.odb $@
+	@echo "5_skew: finished $$(date +%H:%M:%S)"
+
 # ECO ON EXTRACTED PARASITICS
-# The first session only extracts the routed database, since extract_parasitics rewrites the wires that it
+# The first session only extracts the balanced database, since extract_parasitics rewrites the wires that it
 # reads. The stage fails while any slew, capacitance or fanout violator, unbuffered port, routing violation
 # or negative slack remains, and leaves 5_2_eco.tmp.odb for a look.
-$(STAMPS)/eco.sum: FORCE | $(BUILD_DIR)/5_route.odb
-	$(call digest,$(BUILD_DIR)/5_route.odb flow/eco.tcl flow/setup.tcl $(SDC_FUNC))
+$(STAMPS)/eco.sum: FORCE | $(BUILD_DIR)/5_skew.odb
+	$(call digest,$(BUILD_DIR)/5_skew.odb flow/eco.tcl flow/setup.tcl $(SDC_FUNC))
 
 $(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(BUILD_DIR)/logs
