@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and nine faults were shown with a failing case. A second review of the plan added R10 to R14, and the review of the rebuilt ``clk`` tree before its first detailed route added R15 to R20. The table keeps each finding, its fix as it stands in the specification, and the bench run or flow run that covers it. Bench runs are the ``+test=`` names of ``tb/jeddah_eq_tb.sv``. Flow runs are recorded under ``runs/``.
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and nine faults were shown with a failing case. A second review of the plan added R10 to R14, and the review of the rebuilt ``clk`` tree added R15 to R20. That review worked on the specification's clock-tree section as it stood before the new tree's first detailed route; the section changed afterwards in two points, the cap of the balance on the mean insertion delay and a global-route stage that repeats slow nets instead of balancing, and those two points were not reviewed again. The table keeps each finding, its fix as it stands in the specification, and the bench run or flow run that covers it. Bench runs are the ``+test=`` names of ``tb/jeddah_eq_tb.sv``. Flow runs are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -86,29 +86,29 @@ The plan was reviewed against the requirements before any design work, by review
      - high
      - The farthest ``clk`` sink (``lane[1].u_lane/cross_qi[2]_reg``, 3.18 mm from the pin) arrives at 2.53 ns at ss with the specification's own stage figures and at about 2.74 ns with run 9's measured stages. Balancing only delays parents, so no tree of this structure reaches the 2.4 ns mean insertion target.
      - None in this revision. The target stays as derived, because it follows from the timing budget, and the miss stays in ``signoff/pending`` with its figure. The rebuilt tree is held to run 9's 3.44 ns instead.
-     - RUN_FIGURE_R15
+     - Run 10 (``runs/16_release_1_1.rst``): mean insertion 3.390 ns at ss, held under run 9's 3.443 ns; the miss stands in ``signoff/pending``.
    * - R16
      - medium
      - A scan link whose two flops hang on different leaves' parents (``lane[0].u_lane/imag_sum[20]_reg`` to ``delay_write_data[0]_reg``) shares only the root buffer. At ff the 5% derate on the unshared tree costs up to 0.125 ns, so such a link can miss hold with revision B's 60 ps while its link skew passes 0.15 ns. Run 9 has 1,187 such links.
      - The specification now states that the ff link target assumes a shared parent, and that a link across parents relies on hold repair. Hold itself is judged by sign-off at ff with the derates, for both revisions.
-     - RUN_FIGURE_R16
+     - Run 10: the worst ff link, 0.312 ns, joins the register tree to lane 1's update-gated tree on two parents; sign-off's hold at ff passes for A (+0.034 ns, 40 ps) and B (+0.024 ns, 60 ps).
    * - R17
      - medium
      - Run 9's tree, balanced at ss as planned, gives 0.338 ns at ss but 0.230 to 0.242 ns at tt, because the skew left under each parent and the delay cells scale by 0.68 to 0.72 from ss to tt, not by the 0.57 that the tt target assumes.
      - None to the target, which stays as derived. The tt figure is measured on the routed tree and a miss goes into ``signoff/pending``.
-     - RUN_FIGURE_R17
+     - Run 10: tree skew 0.947 ns at ss and 0.561 ns at tt, a ratio of 0.59; both miss, in ``signoff/pending``.
    * - R18
      - medium
      - Clock nets that the estimate holds under 0.6 ns routed up to 1.66 times slower in run 9 (``gate_clock_11``), so a net at the clock-tree stage's bound could reach the 0.85 ns at which the ECO stage repeats it.
      - The global-route stage gives every net of a leaves' parent or of a leaf whose loads pass 0.5 ns at ss on global-route parasitics a repeater before timing repair, the skew stage repeats any clock net over 0.85 ns on extracted parasitics, and ``make checks-eco-clock`` fails if the ECO stage adds a clock cell.
-     - RUN_FIGURE_R18
+     - Run 10: the global-route stage repeated two nets, the skew stage found no clock net over 0.85 ns, and A's ECO stage added no clock cell (``make checks-eco-clock`` passes).
    * - R19
      - low
      - ``ring_clk`` links have 0.20 ns of clock-to-output less 0.037 ns of hold and revision B's 60 ps, which leaves 0.18 ns, so a ring tree right at its 0.20 ns target would miss hold on a link with no logic.
      - None to the target, which stays as derived. The ring tree measures far below it, and hold is judged by sign-off.
-     - RUN_FIGURE_R19
+     - Run 10: ``ring_clk`` tree skew 0.079 / 0.049 / 0.036 ns at ss / tt / ff; sign-off's hold passes for both revisions.
    * - R20
      - low
      - The gate taps hang on the root buffer's output, so a path from a gated flop to a free flop shares only about 0.54 ns of the tree and U reaches 1.86 ns, above the 1.7 ns that the setup budget allows at a 0.40 ns skew.
      - None. The setup budget is judged by sign-off on the routed tree with the derates, and the specification notes that the gated paths share less than the trunk.
-     - RUN_FIGURE_R20
+     - Run 10: sign-off's setup at ss passes with +0.475 ns (A) and +0.530 ns (B); A's worst path runs from a register-tree flop (clock at 3.647 ns) to a flop behind lane 1's update gate (2.865 ns).

@@ -102,13 +102,13 @@ Clocks and resets
    * - ``clk``
      - 12.66 ns (79 MHz)
      - everything but the ring shift register
-     - 3.28 / 1.85 / 1.23 ns
+     - 3.23 / 1.81 / 1.20 ns
    * - ``ring_clk``
      - 80 ns (12.5 MHz), asynchronous to ``clk``
      - ring shift register
-     - 1.55 / 0.88 / 0.59 ns
+     - 1.45 / 0.82 / 0.54 ns
 
-The insertion delays are the mean clock arrival at the registers of run 9's routed database of revision A, without derates, as ``make views`` reports it. Revision B keeps the tree, and its figures differ by less than 10 ps. Port budgets count from this arrival, and the chip must clock our neighbors' port registers close to it.
+The insertion delays are the mean clock arrival at the registers of run 10's routed database of revision A (release 1.1, built from 7fa337f), without derates, as ``make views`` reports it (``views: func ss mean arrival of clk 3.2280 ns``, tt 1.8111 ns, ff 1.1959 ns; ``ring_clk`` 1.4460, 0.8183 and 0.5431 ns). Revision B keeps the tree, and its figures differ by less than 10 ps (``clk`` 3.2266, 1.8107 and 1.1956 ns). Release 1.0 (run 9) had 3.28 / 1.85 / 1.23 ns for ``clk`` and 1.55 / 0.88 / 0.59 ns for ``ring_clk``. Port budgets count from this arrival, and the chip must clock our neighbors' port registers close to it.
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain. Each must reach its synchronizers within 12.66 ns.
 
@@ -201,7 +201,7 @@ In functional mode ``test_mode`` and ``scan_en`` must be held low. With ``test_m
      - ``ring_clk``
      - 97
 
-Every flop except the synchronizer stages is on a chain. The lengths are those of run 9, and the scan shift simulation flushes every chain on the final netlist.
+Every flop except the synchronizer stages is on a chain. The lengths are those of runs 9 and 10, whose placements are the same database, and the scan shift simulation flushes every chain on the final netlist.
 
 Estimates
 ---------

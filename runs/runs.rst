@@ -6,7 +6,7 @@ One row for each run that decided something. Setup figures are at ss_100C_1v60 i
 wires, and every SRAM figure rests on the typical-only SRAM view, so those figures are estimates. Cell area
 leaves out macros and tap cells. Run 6's figures are the flow's own after clock-tree repair. Run 7's timing
 figures are sign-off's, with extracted parasitics, and hold is the worst over the corners (ff_n40C_1v95).
-Run 8's and run 9's timing figures are sign-off's too. ``runs/signoff.csv`` holds the main figures of run 9 for both revisions as ``signoff run --record`` wrote them. Run 9's row is revision A; revision B's figures are in its record.
+Run 8's, run 9's and run 10's timing figures are sign-off's too. ``runs/signoff.csv`` holds the main figures of run 10 (release 1.1) for both revisions as ``signoff run --record`` wrote them; run 9's are in the file at a55d190. Run 9's and run 10's rows are revision A; revision B's figures are in their records.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +131,13 @@ Run 8's and run 9's timing figures are sign-off's too. ``runs/signoff.csv`` hold
      -
      -
      - 14_clock_tree_plan.rst
+   * - 10
+     - fd6e74f
+     - release 1.1: the rebuilt ``clk`` tree, revisions A and B to GDS, views and sign-off in one ``make signoff`` (7fa337f)
+     - +0.475
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 592,967
+     - 16_release_1_1.rst

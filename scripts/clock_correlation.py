@@ -149,6 +149,7 @@ puts "DONE"
 """
 
 PLACEMENT = """source @SET_RC@
+@CLOCK_WIRE@
 estimate_parasitics -placement -spef_file @SPEF@"""
 
 GLOBAL_ROUTING = """source @SET_RC@
@@ -166,7 +167,12 @@ def dump(label, odb, parasitics, spef, args, work):
         text = f"read_spef {spef}\nreport_parasitic_annotation"
     else:
         spef = args.out_dir / f"{label}.estimate.spef"
-        text = fill(PLACEMENT if parasitics == "placement" else GLOBAL_ROUTING, SET_RC=SET_RC, SPEF=spef)
+        clock_wire = ""
+        if args.clock_wire:
+            resistance, capacitance = args.clock_wire
+            clock_wire = f"set_wire_rc -clock -resistance {resistance} -capacitance {capacitance}"
+        text = fill(PLACEMENT if parasitics == "placement" else GLOBAL_ROUTING, SET_RC=SET_RC, SPEF=spef,
+                    CLOCK_WIRE=clock_wire)
     script = work / f"{label}.tcl"
     script.write_text(fill(DUMP, ODB=odb, CELL_LIB=args.cell_lib, SRAM_LIB=args.sram_lib, SDC=args.sdc,
                            PARASITICS=text))
@@ -353,11 +359,11 @@ def levels(chain, drivers):
 
 LEVEL_ORDER = ["port to root", "root buffer"] + [f"trunk {depth}" for depth in range(1, 20)] + \
     ["gate tap buffer", "gate balance", "clock gate"] + [f"gated tree {depth}" for depth in range(1, 20)] + \
-    ["leaf parent", "ECO repeater", "leaf", "SRAM leaf"]
+    ["leaf parent", "later repeater", "leaf", "SRAM leaf"]
 
 
 def is_repeater(name):
-    return name.startswith("clock_repeater")
+    return name.startswith(("clock_repeater", "clock_tree_repeater"))
 
 
 def stages(sink, data, chain, repeaters):
@@ -439,7 +445,7 @@ def compare(args, estimate, routed):
             split_leaves.add(leaf)
         gated = any("dlclkp_" in estimate["drivers"][name]["master"] for name in chain)
         if extra:
-            group = "under an ECO repeater"
+            group = "under an later repeater"
         elif before["kind"] == "sram":
             group = "SRAM clock pin"
         elif "_split_" in leaf:
@@ -472,7 +478,7 @@ def net_rows(rows, estimate, routed, estimate_rc, routed_rc, clock_layer, layer_
         for label, name in zip(row["labels"], row["chain"]):
             by_level[label].add(name)
         for name in row["repeaters"]:
-            by_level["ECO repeater"].add(name)
+            by_level["later repeater"].add(name)
     nets = []
     for label in LEVEL_ORDER:
         for name in sorted(by_level.get(label, ())):
@@ -520,8 +526,8 @@ def report(args, rows, unmatched, nets, layer_rc, clock_layer, titles, rules):
             collected[label]["routed"].append(after)
             collected[label]["drivers"].add(name)
         if row["repeater_stage"] is not None:
-            collected["ECO repeater"]["routed"].append(row["repeater_stage"])
-            collected["ECO repeater"]["drivers"].update(row["repeaters"])
+            collected["later repeater"]["routed"].append(row["repeater_stage"])
+            collected["later repeater"]["drivers"].update(row["repeaters"])
     total = len(rows)
     header = ["level", "drivers", "sinks", "tree stage mean (ns)", "sd", "routed mean (ns)", "sd",
               "difference mean (ns)", "sd", "max", "share of mean arrival change (ns)"]
@@ -540,7 +546,8 @@ def report(args, rows, unmatched, nets, layer_rc, clock_layer, titles, rules):
                       show(change and change["mean"], signed=True), show(change and change["sd"]),
                       show(change and change["max"], signed=True), show(share, signed=True)])
     out.append("\nStage delay (driver cell and its output net) by tree level, over the sinks below each stage.\n"
-               "The ECO repeater row is a part of the leaf parent's routed stage.\n\n")
+               "A later repeater is a clock buffer put in after the clock-tree stage, by the global-route stage or the ECO stage. "
+               "The later repeater row is a part of the leaf parent's routed stage.\n\n")
     out.append(rst_table(header, table))
 
     # SKEW BY LEVEL
@@ -577,7 +584,7 @@ def report(args, rows, unmatched, nets, layer_rc, clock_layer, titles, rules):
     header = ["sinks", "count", "tree stage mean (ns)", "routed mean (ns)", "change mean (ns)", "change max (ns)",
               "routed earliest (ns)", "routed latest (ns)", "routed skew without them (ns)"]
     table = []
-    for group in ["other flops", "under a split leaf", "behind a clock gate", "SRAM clock pin", "under an ECO repeater"]:
+    for group in ["other flops", "under a split leaf", "behind a clock gate", "SRAM clock pin", "under an later repeater"]:
         members = groups.get(group)
         if not members:
             continue
@@ -588,7 +595,7 @@ def report(args, rows, unmatched, nets, layer_rc, clock_layer, titles, rules):
                       show(max(row["routed"] - row["cts"] for row in members), signed=True),
                       show(min(row["routed"] for row in members)), show(max(row["routed"] for row in members)),
                       show(max(rest) - min(rest)) if rest else "-"])
-    out.append("\nSinks by group. A sink under an ECO repeater counts there, whatever else it is.\n\n")
+    out.append("\nSinks by group. A sink under an later repeater counts there, whatever else it is.\n\n")
     out.append(rst_table(header, table))
 
     # LEAF REACH
@@ -604,7 +611,7 @@ def report(args, rows, unmatched, nets, layer_rc, clock_layer, titles, rules):
                       show(statistics.fmean(row["routed"] - row["cts"] for row in members), signed=True),
                       show(max(row["routed"] for row in members))])
     out.append("\nSinks by the distance from leaf parent to leaf (um, Manhattan, clock-tree stage places), "
-               "sinks under ECO repeaters left out.\n\n")
+               "sinks under later repeaters left out.\n\n")
     out.append(rst_table(["parent to leaf (um)", "sinks", "leaves", "parent stage tree (ns)", "parent stage routed (ns)",
                           "change mean (ns)", "routed latest (ns)"], table))
 
@@ -619,7 +626,7 @@ def report(args, rows, unmatched, nets, layer_rc, clock_layer, titles, rules):
         for name, label, before, after in zip(names, labels, row["cts_stages"], row["routed_stages"]):
             table.append([label, name, show(before), show(after), show(after - before, signed=True)])
         if row["repeaters"]:
-            table.append(["ECO repeater", ",".join(row["repeaters"]), "-", show(row["repeater_stage"]), "-"])
+            table.append(["later repeater", ",".join(row["repeaters"]), "-", show(row["repeater_stage"]), "-"])
         out.append(rst_table(["level", "driver", "tree stage (ns)", "routed (ns)", "change (ns)"], table))
 
     # WIRES BY LEVEL
@@ -708,6 +715,8 @@ def main():
     parser.add_argument("--spef", help="the routed database's SPEF of the corner")
     parser.add_argument("--global-routing", action="store_true",
                         help="estimate the routed database's parasitics from its global routes instead of a SPEF")
+    parser.add_argument("--clock-wire", type=float, nargs=2, metavar=("R", "C"),
+                        help="clock wire model of the tree stage (kohm and pF a micron), if it set one of its own")
     parser.add_argument("--corner", default="ss_100C_1v60")
     parser.add_argument("--sdc", default="constraints/jeddah_eq_func.sdc")
     parser.add_argument("--sram-lib", default=os.environ.get("SRAM_LIB", ""))
@@ -763,7 +772,7 @@ def main():
     with open(out / "sinks.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["sink", "kind", "group", "leaf", "parent to leaf (um)", "tree stage arrival (ns)",
-                         "routed arrival (ns)", "change (ns)", "tree stage slew (ns)", "routed slew (ns)", "ECO repeater"])
+                         "routed arrival (ns)", "change (ns)", "tree stage slew (ns)", "routed slew (ns)", "later repeater"])
         for row in sorted(rows, key=lambda row: row["routed"]):
             writer.writerow([row["pin"], row["kind"], row["group"], row["leaf"], show(row["reach"], 1), show(row["cts"]),
                              show(row["routed"]), show(row["routed"] - row["cts"], signed=True), show(row["cts_slew"]),
@@ -795,6 +804,9 @@ def main():
             writer.writerow([label, name, count, show(before / count), show(after / count), show((after - before) / count, signed=True)])
     header = f"Written by scripts/clock_correlation.py from {args.tree_odb} and {args.routed_odb} " \
              f"({'global-route estimate' if args.global_routing else args.spef}).\n\n"
+    if args.clock_wire:
+        header += f"The tree stage's clock wires are estimated at {args.clock_wire[0]} kohm and " \
+                  f"{args.clock_wire[1]} pF a micron (set_wire_rc -clock), as the clock-tree stage estimates them.\n\n"
     (out / "report.rst").write_text(header + text)
     if unmatched:
         (out / "unmatched.txt").write_text("\n".join(unmatched) + "\n")
