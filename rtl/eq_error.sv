@@ -11,7 +11,7 @@ module eq_error (
   input  logic        tentative_even,
   input  logic        samples_valid,
   input  logic [95:0] bit_samples,
-  input  logic        ctrl_dd_enable,
+  input  logic        slot_dd_enable,     // DD_ENABLE as the sequencer took it at the slot start
   input  logic        restart,
 
   input  logic [31:0] cma_modulus,
@@ -224,7 +224,7 @@ module eq_error (
   logic        sample_busy;
   logic [25:0] sample_power;
   logic [22:0] sample_square;
-  logic        slot_dd_enable;
+  logic        sample_dd_enable;
   logic [11:0] component;
 
   assign component = sample_hold[12*sample_count[2:0] +: 12];
@@ -240,14 +240,14 @@ module eq_error (
       sample_count <= '0;
       sample_power <= '0;
       sample_square <= '0;
-      slot_dd_enable <= 1'b0;
+      sample_dd_enable <= 1'b0;
       sample_hold <= '0;
     end else if (samples_valid) begin
       sample_busy <= 1'b1;
       sample_count <= '0;
       sample_power <= '0;
       sample_square <= '0;
-      slot_dd_enable <= ctrl_dd_enable;
+      sample_dd_enable <= slot_dd_enable;
       sample_hold <= bit_samples;
     end else if (sample_busy) begin
       sample_square <= 23'(signed'(component) * signed'(component));
@@ -273,9 +273,9 @@ module eq_error (
       end
       if (fifo_push) begin
         if (fifo_count == 2'd0 || (fifo_count == 2'd1 && fifo_pop)) begin
-          fifo_data[0] <= {slot_dd_enable, sample_power + 26'(sample_square)};
+          fifo_data[0] <= {sample_dd_enable, sample_power + 26'(sample_square)};
         end else begin
-          fifo_data[1] <= {slot_dd_enable, sample_power + 26'(sample_square)};
+          fifo_data[1] <= {sample_dd_enable, sample_power + 26'(sample_square)};
         end
       end
       fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};

@@ -8,6 +8,7 @@ module eq_sequencer #(
   // control
   input  logic                      ctrl_run,
   input  logic                      ctrl_freeze,
+  input  logic                      ctrl_dd_enable,
   input  logic                      restart_request,
   input  logic [5:0]                center_index,
   input  logic [31:0]               center_value,
@@ -18,6 +19,7 @@ module eq_sequencer #(
   input  logic [95:0]               bit_samples,
   output logic                      bit_take,
   output logic                      samples_valid,
+  output logic                      slot_dd_enable,
   input  logic [3:0]                free_count,
 
   // detector and error unit
@@ -148,6 +150,7 @@ module eq_sequencer #(
       bit_pointer <= 6'd0;
       slot_updates <= 1'b0;
       slot_pops <= 1'b0;
+      slot_dd_enable <= 1'b0;
       slots_since_clear <= 2'd0;
     end else begin
       if (slot_start) begin
@@ -155,6 +158,7 @@ module eq_sequencer #(
         phase <= 5'd0;
         slot_updates <= !ctrl_freeze && (slots_since_clear == 2'd2);
         slot_pops <= (slots_since_clear == 2'd2);
+        slot_dd_enable <= ctrl_dd_enable;
       end else if (slot_ending) begin
         slot_active <= 1'b0;
       end else if (slot_active) begin

@@ -167,6 +167,7 @@ module jeddah_eq #(
   // SEQUENCER
   logic [3:0]  free_count;
   logic        samples_valid;
+  logic        slot_dd_enable;
   logic        error_valid;
   logic [7:0]  error_i;
   logic [7:0]  error_q;
@@ -195,6 +196,7 @@ module jeddah_eq #(
     .rst_n                  (core_rst_n),
     .ctrl_run               (ctrl_run),
     .ctrl_freeze            (ctrl_freeze),
+    .ctrl_dd_enable         (ctrl_dd_enable),
     .restart_request        (restart_pulse),
     .center_index           (center_index),
     .center_value           (center_value),
@@ -203,6 +205,7 @@ module jeddah_eq #(
     .bit_samples            (bit_samples),
     .bit_take               (bit_take),
     .samples_valid          (samples_valid),
+    .slot_dd_enable         (slot_dd_enable),
     .free_count             (free_count),
     .decision_valid         (decision_valid),
     .error_valid            (error_valid),
@@ -320,7 +323,7 @@ module jeddah_eq #(
     .tentative_even  (tentative_even),
     .samples_valid   (samples_valid),
     .bit_samples     (bit_samples),
-    .ctrl_dd_enable  (ctrl_dd_enable),
+    .slot_dd_enable  (slot_dd_enable),
     .restart         (error_restart),
     .cma_modulus     (cma_modulus),
     .dd_threshold    (dd_threshold),
