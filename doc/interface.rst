@@ -137,7 +137,7 @@ The stream carries no phase marker, so the front end must see ``rst_n`` and trea
 Decision stream
 ---------------
 
-Every slot produces exactly one decision beat. The beat of slot n carries the final decision for bit n - J - D, where J is the matched filters' look-ahead and D the survivor depth, both given in the specification. The first J + D beats after a core reset carry decisions on the zero history.
+Every slot produces exactly one decision beat. The beat of slot n carries the final decision for bit n - J - D, where J is the matched filters' look-ahead and D the survivor depth, both given in the specification. The first J + D beats after a core reset carry decisions on the zero history. After lock the decisions are the transmitted bits up to the carrier phase: all inverted at 180 degrees, every other bit inverted at 90 and 270 degrees. Frame sync or the decoder must resolve all four.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ Response frame
      - ``data``
      - read data, zero for a write
 
-A no-operation command returns a frame of zeros with ``done`` set. Before the first command after a ring reset the response register holds zeros.
+A no-operation command (op 00 or 11) returns zeros in every field but ``done``. A response with ``no_response`` or ``error`` set has ``data`` zero, and ``no_response`` comes with ``done`` and ``error`` clear. Before the first command after a ring reset the response register holds zeros.
 
 Ring timing
 ~~~~~~~~~~~
@@ -259,12 +259,12 @@ Registers are 32 bits wide. Bits not listed read as zero and are ignored on writ
      - ``STATUS``
      - RO, W1C
      - 0x0000_0000
-     - [0] ``READY``, [1] ``ACTIVE``, [2] ``DD``, [3] ``LOCK``, [8] ``TAP_REFUSED`` (W1C), [9] ``LOCK_LOST`` (W1C)
+     - [0] ``READY``, [1] ``ACTIVE`` (a slot, a pending restart or a tap initialization is in progress), [2] ``DD``, [3] ``LOCK``, [8] ``TAP_REFUSED`` (W1C), [9] ``LOCK_LOST`` (W1C); a write clears the W1C bits set in its data and is not an error
    * - 0x0C
      - ``BIT_COUNT``
      - RO
      - 0
-     - slots completed since the last core reset or ``CLEAR_COUNTERS``, wrapping
+     - [31:0] slots completed since the last core reset or ``CLEAR_COUNTERS``, wrapping
    * - 0x10
      - ``TAP_INDEX``
      - RW
@@ -304,7 +304,7 @@ Registers are 32 bits wide. Bits not listed read as zero and are ignored on writ
      - ``STEP_LIMITS``
      - RW
      - 0x1F4F_A040
-     - [9:0] minimum, [19:10] maximum, [29:20] start value of the variable step, each in units of 16 LSB of ``STEP_VALUE``
+     - [9:0] minimum, [19:10] maximum, [29:20] start value of the variable step, each in units of 16 LSB of ``STEP_VALUE``. The minimum must not exceed the maximum.
    * - 0x30
      - ``STEP_RULE``
      - RW
@@ -319,7 +319,7 @@ Registers are 32 bits wide. Bits not listed read as zero and are ignored on writ
      - ``ERROR_POWER``
      - RO
      - 0
-     - [23:0] smoothed power of the error in use, unsigned
+     - [23:0] smoothed power of the error in use, unsigned. A read in the cycle between a slot's averaging and its lock rule returns the averaged value.
    * - 0x44
      - ``POWER_ESTIMATE``
      - RO
@@ -334,7 +334,7 @@ Registers are 32 bits wide. Bits not listed read as zero and are ignored on writ
      - ``LOCK_LOSS_COUNT``
      - RO
      - 0
-     - number of lock losses since the last core reset or ``CLEAR_COUNTERS``, saturating
+     - [31:0] number of lock losses since the last core reset or ``CLEAR_COUNTERS``, saturating
    * - 0x50
      - ``ID``
      - RO
@@ -346,7 +346,7 @@ The fields of 0x20 to 0x34 and the reset values marked "specification" are given
 Control
 ~~~~~~~
 
-- ``CTRL`` is sampled by the sequencer at the start of each slot. A write therefore acts from the next slot that starts after the write.
+- ``CTRL`` is sampled by the sequencer at the start of each slot. A write therefore acts from the next slot that starts after the write. A write to 0x18 to 0x34 acts on each field at that field's next use, so while slots run one error can combine old and new fields of one write.
 - The first time ``RUN`` is set after a core reset, the taps are written to their start values before the first slot. ``s_axis_tready`` stays low until then.
 - Clearing ``RUN`` halts the block. The slot in progress completes, its decision is sent, and its error still reaches the lanes' error queues. Setting ``RUN`` again resumes with the taps as they are.
 - With ``FREEZE`` set, slots run and decisions are sent, but the taps are not updated. Each slot that starts while frozen discards the error that its update would have used.

@@ -217,7 +217,7 @@ All values are two's complement unless marked unsigned. Rounding adds half an LS
      - see normalization
    * - gain g
      - 16, unsigned
-     - floor(mu 2^22 / (sigma + P)), saturated at 0xFFFF
+     - floor(mu 2^22 / (sigma + P)), saturated at 0xFFFF, and 0xFFFF also when sigma + P is 0
    * - broadcast error e8
      - 8 + 8
      - sat8((2^18 - g e) >> 19)
@@ -232,11 +232,11 @@ SOQPSK-TG and its PAM pulses
 
 The transmitter precodes the bits a(n) (+1 or -1) to ternary symbols alpha(n) = (-1)^(n+1) a(n-1) (a(n) - a(n-2)) / 2 and sends them by CPM with h = 1/2 and the TG frequency pulse (rho = 0.7, B = 1.25, T1 = 1.5, T2 = 0.5, eight bits long). The phase state after bit n is theta(n) = pi/4 + pi/2 times the sum of alpha up to n. With this precoding the even bits set the sign of cos theta and the odd bits the sign of sin theta, so theta(n) is the QPSK point (I, Q) = (latest even bit, latest odd bit).
 
-Sampled at the centre of each frequency pulse, one sample per bit, the signal is close to a sum of two PAM terms:
+Sampled once per bit, 1/16 bit after the centre of each frequency pulse, the signal is close to a sum of two PAM terms:
 
     s(k) = 0.537 rho0(k) + 0.452 rho0(k-1) + 0.296 rho1(k)
 
-with rho0(k) = exp(j theta(k)) and rho1(k) = exp(j (theta(k-1) + alpha(k) pi/4)) for alpha(k) of +1 or -1 and rho1(k) = 0 for alpha(k) = 0, which is the axis direction halfway through a phase step. The three weights are a least-squares fit over 20,000 bits of the modulator in ``model/stimulus.py``. The fit leaves an error 27 dB below the signal, and the taps on rho0(k+1), rho1(k-1) and rho1(k+1) are below 0.03 and are dropped. The equalizer input is sampled on the same grid (even samples at the pulse centres), as timing recovery provides it.
+with rho0(k) = exp(j theta(k)) and rho1(k) = exp(j (theta(k-1) + alpha(k) pi/4)) for alpha(k) of +1 or -1 and rho1(k) = 0 for alpha(k) = 0, which is the axis direction halfway through a phase step. The three weights are a least-squares fit over 20,000 bits of the modulator in ``model/stimulus.py``, whose samples lie at that instant because its cumulative phase at a bit's sample includes the whole fine step (1/16 bit) after the pulse centre. At the centre itself the two rho0 weights are equal (0.492, 0.500 and 0.298). The fit leaves an error 27 dB below the signal, and the taps on rho0(k+1), rho1(k-1) and rho1(k+1) are below 0.03 and are dropped. The equalizer input is sampled on the same grid (even samples 1/16 bit after the pulse centres), as timing recovery provides it. A front end that samples at the centres leaves the equalizer to take up the offset.
 
 Detector
 --------
@@ -281,7 +281,7 @@ Survivors and decisions
 - The tentative decision is the best path at depth 4, and the error unit also takes depths 5 and 6 for its reference.
 - The final decision is the best path at depth D. The beat of slot n therefore carries bit n - J - D = n - 13, and the first 13 beats after a core reset come from the zero history.
 - The reliability is the gap between the best metric among states whose newest bit is 1 and the best among those whose newest bit is 0, shifted right by 11 and saturated at 63. It is formed when the bit enters the trellis and delayed by D bits to meet its final decision. We measure it there because at depth D the survivors have merged in nearly every bit.
-- The lock bit of the beat of slot n is the lock state left by the error of slot n - 1.
+- The lock bit of the beat of slot n is the lock state when the beat is formed: that left by the error of slot n - 1, or clear after a restart since.
 
 The parity of the trellis (which bits move I) toggles every bit. It is inverted once more at every lock loss, as described below.
 
@@ -304,7 +304,7 @@ The reference is the PAM model at the reference amplitude, from the best path's 
 
     ref = 778 rho0(k) + 655 rho0(k-1) + 606 rho1(k)
 
-per component, with rho0 components of +1 or -1 and rho1 on the axis of the held component (zero when a(k) = a(k-2)). The error is e_DD = sat12(y - ref).
+per component, with rho0 components of +1 or -1 and rho1 on the axis of the held component (zero when a(k) = a(k-2)). The reference takes each bit's moving component from the trellis parity at the error, also for bits that entered before a lock loss inverted it. The error is e_DD = sat12(y - ref).
 
 Mode, error power and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +312,7 @@ Mode, error power and lock
 The error in use is e_CMA during acquisition and e_DD while locked. Its squared magnitude E is averaged as ERROR_POWER += (E - ERROR_POWER) >> shift, with the shift of ``DD_THRESHOLD`` during acquisition and that of ``LOSS_THRESHOLD`` while locked. After the update:
 
 - In acquisition, with the slot's ``DD_ENABLE`` set and the error power below ``DD_THRESHOLD``, the unit switches to DD, declares lock and restarts the error power at 0.
-- Locked, with ``DD_ENABLE`` clear, it returns to acquisition without a loss and sets the error power to 0xFF_FFFF.
+- Locked, with ``DD_ENABLE`` clear, it returns to acquisition without a loss whatever the error power (no loss is counted), and sets the error power to 0xFF_FFFF.
 - Locked, with the error power above ``LOSS_THRESHOLD``, it loses lock, returns to acquisition, sets the error power to 0xFF_FFFF, pulses ``lock_lost`` (``STATUS.LOCK_LOST``, ``LOCK_LOSS_COUNT``) and inverts the trellis parity.
 
 The choice of the error in use is made before the update, so every bit's error is formed exactly once in one mode.
@@ -340,7 +340,7 @@ Normalization
 
     g = floor(mu 2^22 / (sigma + P)), saturated to 0xFFFF
 
-so that with P near its nominal 2^22 (sample amplitude 0.5 on both branches) g is about mu. In NLMS terms (dissertation, equation 5.18) the update of the whole 64-tap vector has the step 16 g 2^-20 P / 2^22, which is 0.05 at g = 3,000. A restoring divider forms g with two quotient bits per cycle. It loads at E12, one edge after the step is updated, checks for saturation at E13 and delivers g at E21. The next error's multiply needs it at E8 + S, at least E25. The g used for the error of slot n therefore comes from the step and P left by the error of slot n - 1. A tap initialization restarts the divider with the start step.
+and 0xFFFF also when sigma + P is 0, so that with P near its nominal 2^22 (sample amplitude 0.5 on both branches) g is about mu. In NLMS terms (dissertation, equation 5.18) the update of the whole 64-tap vector has the step 16 g 2^-20 P / 2^22, which is 0.05 at g = 3,000. A restoring divider forms g with two quotient bits per cycle. It loads at E12, one edge after the step is updated, checks for saturation at E13 and delivers g at E21. The next error's multiply needs it at E8 + S, at least E25. The g used for the error of slot n therefore comes from the step and P left by the error of slot n - 1. A tap initialization restarts the divider with the start step.
 
 A restart pulse that arrives while the last error is still being post-processed waits until that has finished.
 
@@ -352,6 +352,7 @@ The interface note gives ``RUN``, ``FREEZE``, ``DD_ENABLE``, ``RESTART`` and the
 - A tap initialization writes the center tap (``CENTER_INDEX``, ``CENTER_VALUE``) and zeros elsewhere, clears the error queues, returns to acquisition without lock, loads the start step, sets the error power to 0xFF_FFFF and restarts the divider. The delay banks, the y history, the detector state, P and the trellis parity are kept.
 - The defaults start from the RHCP even tap k = 5 at 1.0, so the equalizer starts as a five-bit delay of the RHCP branch. With echoes up to 2.5 bits behind the direct path this leaves 10 taps for the echoes and 5 for the precursors of the weaker branch.
 - ``FREEZE`` stops the tap updates only. Errors, the error power, the step and the lock go on.
+- The sequencer takes ``RUN``, ``FREEZE`` and ``DD_ENABLE`` at the slot start and hands the slot's ``DD_ENABLE`` to the error unit with the slot's samples, so one ``CTRL`` write acts on whole slots.
 - The read-only values (``ERROR_POWER``, ``POWER_ESTIMATE``, ``STEP_VALUE``, ``STATUS.DD``, ``STATUS.LOCK``) change only at a slot's error, so they are stable while the block is idle.
 
 Clocks and resets

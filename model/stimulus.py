@@ -47,7 +47,8 @@ def channel(signal, paths, bits, noise_rms, seed, oversample=OVERSAMPLE):
     """Two samples per bit of one branch.
 
     paths: list of (delay in bits, gain, phase in rad, rotation in cycles per bit).
-    Even sample of bit m sits at the centre of bit m's frequency pulse.
+    Even sample of bit m lies 1/16 bit after the centre of bit m's frequency pulse, since the cumulative
+    phase at fine index (m + 4) * oversample includes the fine step after the centre.
     """
     rng = np.random.default_rng(seed)
     count = 2 * bits
