@@ -63,7 +63,8 @@
       "+test=refused",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=idle_tap_read"
+      "+test=idle_tap_read",
+      "+test=ctrl_slot_start"
     ]
   },
   "spec": "doc/specification.rst",

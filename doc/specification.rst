@@ -543,6 +543,7 @@ Verification
 - ``model/stimulus.py`` is an SOQPSK-TG modulator (precoder, TG pulse, h = 1/2) at 16 points per bit with a two-branch channel: up to three paths per branch with different delays, gains and slowly rotating phases, complex Gaussian noise of 0.06 rms per branch and 12-bit quantization.
 - ``model/jeddah_model.py`` is the bit-exact model at the slot level, with the registers, tap access, tap initialization, freeze, halt, restart and the pairing assertion.
 - ``model/make_cases.py`` writes the scenarios of ``tests/cases`` (see its README) that the top-level testbench plays and checks beat by beat.
+- The testbench's ``ctrl_slot_start`` run halts the locked ``workload`` stream 57 times, each time with one ``CTRL`` write that clears ``RUN`` and ``DD_ENABLE``. The writes are timed from the ring so that the register changes in every cycle of a slot, and ``STATUS.LOCK``, ``STATUS.DD`` and the decisions must match the model, which reads ``CTRL`` only at the start of a slot.
 - ``model/convergence.py`` runs 36 acquisitions (three channels, four carrier phases, three noise seeds, 3,000 bits each) at the default parameters and fails when fewer than 80% stay locked through the last 1,000 bits with at most 1% bit errors.
 
 Results of the model at the default parameters:

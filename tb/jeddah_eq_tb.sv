@@ -25,12 +25,15 @@ module jeddah_eq_tb;
   localparam logic [1:0] OP_READ  = 2'b01;
   localparam logic [1:0] OP_WRITE = 2'b10;
 
-  localparam logic [31:0] CTRL_RUN    = 32'h1;
-  localparam logic [31:0] CTRL_FREEZE = 32'h2;
+  localparam logic [31:0] CTRL_RUN       = 32'h1;
+  localparam logic [31:0] CTRL_FREEZE    = 32'h2;
+  localparam logic [31:0] CTRL_DD_ENABLE = 32'h4;
   localparam logic [31:0] COMMAND_RESTART        = 32'h1;
   localparam logic [31:0] COMMAND_CLEAR_COUNTERS = 32'h2;
   localparam logic [31:0] STATUS_READY       = 32'h001;
   localparam logic [31:0] STATUS_ACTIVE      = 32'h002;
+  localparam logic [31:0] STATUS_DD          = 32'h004;
+  localparam logic [31:0] STATUS_LOCK        = 32'h008;
   localparam logic [31:0] STATUS_TAP_REFUSED = 32'h100;
   localparam logic [31:0] ID_MARK            = 32'h4A45_0000;
 
@@ -124,6 +127,7 @@ module jeddah_eq_tb;
   bit    backpressure;
   int    halt_count;
   int    refused_count;
+  int    slot_write_count;
   bit    measure;
   bit    sweep;
   int    bit_limit;            // plays only the first bits of the scenario when positive
@@ -155,6 +159,8 @@ module jeddah_eq_tb;
   int      release_edges;
   logic    core_in_reset;
   bit      run_loaded;            // a RUN write has been loaded since the last core reset
+  int      ring_ticks;            // falling ring clock edges since the start
+  int      run_load_tick;         // ring_ticks at the last load of a write that sets RUN
   int      beat_cycle [0:DECISION_MAX-1];
   realtime beat_time [0:DECISION_MAX-1];
   int      stall_cycles;
@@ -165,6 +171,8 @@ module jeddah_eq_tb;
   int      refusals_done;
   int      frozen_writes_done;
   int      frozen_write_count;
+  int      slot_writes_done;
+  int      slot_writes_locked;
   int      sink_full_cycles;
   int      source_stall_cycles;
   int      idle_slots;
@@ -630,8 +638,10 @@ module jeddah_eq_tb;
       handshake_count = handshake_count + 1;
     if (ring_current.outcome.kind == KIND_NOP)
       handshake_count_known = 1'b0;
-    if (ring_current.sets_run)
+    if (ring_current.sets_run) begin
       run_loaded = 1'b1;
+      run_load_tick = ring_ticks;
+    end
     ring_din = 1'b0;
     ring_load = 1'b1;
     ring_current_valid = 1'b0;
@@ -645,8 +655,11 @@ module jeddah_eq_tb;
   initial begin
     ring_din = 1'b0;
     ring_load = 1'b0;
+    ring_ticks = 0;
+    run_load_tick = 0;
     forever begin
       @(negedge ring_clk);
+      ring_ticks = ring_ticks + 1;
       ring_tick();
     end
   end
@@ -991,6 +1004,7 @@ module jeddah_eq_tb;
   localparam int INJECT_HALT         = 1;
   localparam int INJECT_REFUSED      = 2;
   localparam int INJECT_FROZEN_WRITE = 3;
+  localparam int INJECT_SLOT_START   = 4;
 
   function automatic bit bits_done(int bit_index);
     if (ctrl_shadow[0])
@@ -1064,6 +1078,7 @@ module jeddah_eq_tb;
       INJECT_HALT:    inject_halt();
       INJECT_REFUSED: inject_refused();
       INJECT_FROZEN_WRITE: inject_frozen_write();
+      INJECT_SLOT_START: inject_slot_start();
       default: ;
     endcase
   endtask
@@ -1090,6 +1105,69 @@ module jeddah_eq_tb;
     ring_command(OP_WRITE, ADDR_CTRL, ctrl_shadow & ~CTRL_RUN, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
     ring_wait_loaded(tag_unused);
     repeat (random_range(20, 800)) @(posedge clk);
+    ring_command(OP_WRITE, ADDR_CTRL, ctrl_shadow, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
+    ring_wait_loaded(tag_unused);
+  endtask
+
+  // Queues the writes one after another from 16 bits after the model's first locked beat. Each takes
+  // about 27 bits and at most 36, because the stream runs on while the launch waits and the frame shifts in.
+  function automatic void plan_slot_start_writes(int count);
+    int first;
+    int slot;
+    first = 0;
+    while (first < decision_count && !expected_beats[first][1])
+      first = first + 1;
+    if (bit_count - first < 16 + 30 * count) begin
+      fail($sformatf("only %0d locked bits for %0d slot-start writes", bit_count - first, count));
+      return;
+    end
+    for (int write = 0; write < count; write++) begin
+      slot = 0;
+      while (slot < injection_rx.size() && injection_rx[slot] <= first + 16)
+        slot = slot + 1;
+      injection_rx.insert(slot, first + 16);
+      injection_kind.insert(slot, INJECT_SLOT_START);
+    end
+  endfunction
+
+  // Clears RUN and DD_ENABLE in one write while locked at the full rate. CTRL acts only from the next
+  // slot start, so the slot in progress still tracks, the lock holds and the decisions must not change.
+  // With the sink full the slots keep step with the ring load that last set RUN, and 57 ring periods
+  // are 18 slots and 2.4 ns. The frame is therefore started at a count of ring periods since that load
+  // that steps through all 57 residues, which puts the register change in every cycle of a slot.
+  task automatic inject_slot_start();
+    int          received;
+    logic [31:0] lock_status;
+    if (ctrl_shadow != (CTRL_RUN | CTRL_DD_ENABLE))
+      return;
+
+    // launch at the next ring phase of the sweep
+    received = rx_count;
+    while (rx_count == received)
+      @(posedge clk);
+    @(posedge ring_clk);
+    while ((ring_ticks - run_load_tick) % 57 != slot_writes_done % 57)
+      @(posedge ring_clk);
+    slot_writes_done = slot_writes_done + 1;
+
+    // halt and leave tracking in one write
+    ring_command(OP_WRITE, ADDR_CTRL, ctrl_shadow & ~(CTRL_RUN | CTRL_DD_ENABLE), KIND_EXECUTED, 32'd0,
+                 1'b0, tag_unused);
+    ring_wait_loaded(tag_unused);
+
+    // halted state against the model
+    repeat (4 * int'(slot_length)) @(posedge clk);
+    received = rx_count;
+    lock_status = expected_beats[received][1] ? (STATUS_DD | STATUS_LOCK) : 32'd0;
+    if (lock_status != 32'd0)
+      slot_writes_locked = slot_writes_locked + 1;
+    ring_command(OP_READ, ADDR_STATUS, STATUS_READY | lock_status, KIND_EXECUTED,
+                 STATUS_READY | STATUS_ACTIVE | STATUS_DD | STATUS_LOCK, 1'b0, tag_unused);
+    ring_wait_loaded(tag_unused);
+    if (rx_count != received)
+      fail($sformatf("decision beat %0d sent after the halt settled at %0d", rx_count - 1, received));
+
+    // resume
     ring_command(OP_WRITE, ADDR_CTRL, ctrl_shadow, KIND_EXECUTED, 32'd0, 1'b0, tag_unused);
     ring_wait_loaded(tag_unused);
   endtask
@@ -1167,14 +1245,14 @@ module jeddah_eq_tb;
 
   // END OF RUN
   task automatic check_coverage();
-    $display("run %s: %0d halts, %0d refused tap writes, %0d frozen tap writes, %0d idle slots, sink full %0d cycles, decisions stalled %0d cycles",
-             test_name, halts_done, refusals_done, frozen_writes_done, idle_slots, sink_full_cycles,
-             source_stall_cycles);
+    $display("run %s: %0d halts, %0d refused tap writes, %0d frozen tap writes, %0d slot-start writes (%0d locked), %0d idle slots, sink full %0d cycles, decisions stalled %0d cycles",
+             test_name, halts_done, refusals_done, frozen_writes_done, slot_writes_done,
+             slot_writes_locked, idle_slots, sink_full_cycles, source_stall_cycles);
     if (injection_rx.size() != 0 || halts_done != halt_count || refusals_done != refused_count
-        || frozen_writes_done != frozen_write_count)
-      fail($sformatf("%0d of %0d halts, %0d of %0d refused and %0d of %0d frozen tap writes done",
+        || frozen_writes_done != frozen_write_count || slot_writes_locked != slot_write_count)
+      fail($sformatf("%0d of %0d halts, %0d of %0d refused, %0d of %0d frozen tap writes and %0d of %0d locked slot-start writes done",
                      halts_done, halt_count, refusals_done, refused_count, frozen_writes_done,
-                     frozen_write_count));
+                     frozen_write_count, slot_writes_locked, slot_write_count));
     if (pace == PACE_SLOW)
       check_idle_slots(bit_count);
     if (backpressure && (sink_full_cycles < 100 || source_stall_cycles < 100))
@@ -2163,6 +2241,8 @@ module jeddah_eq_tb;
     refusals_done = 0;
     frozen_writes_done = 0;
     frozen_write_count = 0;
+    slot_writes_done = 0;
+    slot_writes_locked = 0;
     sink_full_cycles = 0;
     source_stall_cycles = 0;
     idle_slots = 0;
@@ -2214,6 +2294,7 @@ module jeddah_eq_tb;
     backpressure = 1'b0;
     halt_count = 0;
     refused_count = 0;
+    slot_write_count = 0;
     measure = 1'b0;
     sweep = 1'b0;
     bit_limit = 0;
@@ -2241,6 +2322,7 @@ module jeddah_eq_tb;
       "core_reset":   scenario = "short";
       "ring_reset":   begin scenario = "workload"; pace = PACE_SLOW; end
       "idle_tap_read": begin scenario = "restart"; quick_reads = 1'b1; end
+      "ctrl_slot_start": begin scenario = "workload"; bit_limit = 2100; slot_write_count = 57; end
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -2266,6 +2348,8 @@ module jeddah_eq_tb;
       end
       plan_injections(halt_count, INJECT_HALT);
       plan_injections(refused_count, INJECT_REFUSED);
+      if (slot_write_count > 0)
+        plan_slot_start_writes(slot_write_count);
       if (frozen_write_count > 0) begin
         plan_frozen_writes(frozen_write_count);
         if (frozen_write_count == 0)

@@ -74,7 +74,7 @@ What is open, in [signoff/pending](signoff/pending) and above:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `jeddah_eq` |
-| `tb/` | the self-checking top-level testbench (ten runs) |
+| `tb/` | the self-checking top-level testbench (eleven runs) |
 | `model/` | the bit-exact reference model, the SOQPSK-TG stimulus and the generator of `tests/cases/` |
 | `tests/cases/` | scenario vectors (generated) and the spoiled inputs of the own checks |
 | `constraints/` | SDC by mode: `func` and `shift` |
