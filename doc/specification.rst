@@ -487,7 +487,7 @@ The block is one flat level, ``jeddah_eq``. The sizes below are derived from the
 - Two rows of four macros need 4 x 479.78 = 1,919 um plus three gaps of 60 to 120 um, at most 2,279 um, which leaves at least 68 um on each side of the 2,416 um width.
 - Each row sits about 100 um inside its core edge, because the SRAM has pins on both its top (port 1) and bottom (port 0) edges. The middle band is then 1,725 - 2 x 397.5 - 2 x 100 = 730 um.
 
-The outline was fixed at RTL freeze (fd6e74f) from that commit's synthesis, and it no longer follows the netlist.
+The outline was fixed at the first RTL freeze (fd6e74f) from that commit's synthesis, and it no longer follows the netlist.
 
 The corrected planned size is 72,635 cells in 470,752 um2 at four lanes (synthesis of fd6e74f). The area is as planned. The count is higher than the requirements' estimate of 39,000 because the delay-driven mapping builds the adders and multipliers from smaller cells (average 6.5 um2 a cell against the 12 um2 that the estimate assumed). The locked planned size of sign-off (``cells`` = 78,000) is the figure on which the size bar is judged.
 
