@@ -102,13 +102,13 @@ Clocks and resets
    * - ``clk``
      - 12.66 ns (79 MHz)
      - everything but the ring shift register
-     - 3.23 / 1.81 / 1.20 ns
+     - 3.22 / 1.81 / 1.19 ns
    * - ``ring_clk``
      - 80 ns (12.5 MHz), asynchronous to ``clk``
      - ring shift register
-     - 1.45 / 0.82 / 0.54 ns
+     - 1.34 / 0.76 / 0.50 ns
 
-The insertion delays are the mean clock arrival at the registers of run 10's routed database of revision A (release 1.1, built from 7fa337f), without derates, as ``make views`` reports it (``views: func ss mean arrival of clk 3.2280 ns``, tt 1.8111 ns, ff 1.1959 ns; ``ring_clk`` 1.4460, 0.8183 and 0.5431 ns). Revision B keeps the tree, and its figures differ by less than 10 ps (``clk`` 3.2266, 1.8107 and 1.1956 ns). Release 1.0 (run 9) had 3.28 / 1.85 / 1.23 ns for ``clk`` and 1.55 / 0.88 / 0.59 ns for ``ring_clk``. Port budgets count from this arrival, and the chip must clock our neighbors' port registers close to it.
+The insertion delays are the mean clock arrival at the registers of run 11's routed database of revision A (release 1.2, built from cc6a9b3), without derates, as ``make views`` reports it (``views: func ss mean arrival of clk 3.2245 ns``, tt 1.8080 ns, ff 1.1931 ns; ``ring_clk`` 1.3398, 0.7553 and 0.5042 ns). Revision B keeps the tree, and its figures differ by less than 5 ps (``clk`` 3.2286, 1.8114 and 1.1960 ns). Release 1.1 (run 10) had 3.23 / 1.81 / 1.20 ns for ``clk`` and 1.45 / 0.82 / 0.54 ns for ``ring_clk``. Port budgets count from this arrival, and the chip must clock our neighbors' port registers close to it.
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain. Each must reach its synchronizers within 12.66 ns.
 

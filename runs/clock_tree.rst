@@ -19,12 +19,12 @@ Sinks
 ========  ============  =====  =========  ========  =========  ========  ==============  ==============  ==============  =================  =========
 clock     corner        flops  SRAM pins  min (ns)  mean (ns)  max (ns)  tree skew (ns)  flop skew (ns)  SRAM pins (ns)  SRAM - flops (ns)  slew (ps)
 ========  ============  =====  =========  ========  =========  ========  ==============  ==============  ==============  =================  =========
-clk       ff_n40C_1v95  5583   16         1.070     1.256      1.440     0.370           0.370           1.240 to 1.379  +0.055             87
-clk       ss_100C_1v60  5583   16         2.948     3.390      3.895     0.947           0.947           3.268 to 3.706  +0.107             187
-clk       tt_025C_1v80  5583   16         1.628     1.902      2.189     0.561           0.561           1.862 to 2.093  +0.077             117
-ring_clk  ff_n40C_1v95  103    0          0.546     0.570      0.582     0.036           0.036           -               -                  75
-ring_clk  ss_100C_1v60  103    0          1.465     1.518      1.543     0.079           0.079           -               -                  160
-ring_clk  tt_025C_1v80  103    0          0.827     0.859      0.875     0.049           0.049           -               -                  100
+clk       ff_n40C_1v95  5584   16         1.041     1.253      1.536     0.495           0.495           1.221 to 1.460  +0.084             95
+clk       ss_100C_1v60  5584   16         2.872     3.386      4.078     1.206           1.206           3.220 to 3.885  +0.186             201
+clk       tt_025C_1v80  5584   16         1.593     1.899      2.321     0.729           0.729           1.832 to 2.206  +0.121             128
+ring_clk  ff_n40C_1v95  103    0          0.505     0.529      0.552     0.047           0.047           -               -                  87
+ring_clk  ss_100C_1v60  103    0          1.356     1.407      1.454     0.098           0.098           -               -                  187
+ring_clk  tt_025C_1v80  103    0          0.760     0.793      0.824     0.063           0.063           -               -                  118
 ========  ============  =====  =========  ========  =========  ========  ==============  ==============  ==============  =================  =========
 
 Links and leaves' parents
@@ -33,36 +33,36 @@ Links and leaves' parents
 ========  ============  =====  ==============  ==================  ===============  ===================  ==================
 clock     corner        links  link skew (ns)  capture later (ns)  leaves' parents  parent arrival (ns)  parent spread (ns)
 ========  ============  =====  ==============  ==================  ===============  ===================  ==================
-clk       ff_n40C_1v95  6072   -0.312          +0.311              121              0.950 to 1.296       0.346
-clk       ss_100C_1v60  6072   +0.758          +0.758              121              2.594 to 3.439       0.845
-clk       tt_025C_1v80  6072   +0.472          +0.472              121              1.438 to 1.964       0.526
-ring_clk  ff_n40C_1v95  99     +0.027          +0.027              1                0.414 to 0.414       0.000
-ring_clk  ss_100C_1v60  99     -0.061          +0.053              1                1.054 to 1.054       0.000
-ring_clk  tt_025C_1v80  99     -0.036          +0.035              1                0.607 to 0.607       0.000
+clk       ff_n40C_1v95  6073   -0.423          +0.416              128              0.951 to 1.398       0.447
+clk       ss_100C_1v60  6073   -1.004          +0.976              128              2.599 to 3.704       1.105
+clk       tt_025C_1v80  6073   -0.622          +0.608              128              1.446 to 2.113       0.666
+ring_clk  ff_n40C_1v95  99     +0.031          +0.031              1                0.382 to 0.382       0.000
+ring_clk  ss_100C_1v60  99     +0.063          +0.063              1                1.005 to 1.005       0.000
+ring_clk  tt_025C_1v80  99     +0.042          +0.042              1                0.571 to 0.571       0.000
 ========  ============  =====  ==============  ==================  ===============  ===================  ==================
 
-- clk at ff_n40C_1v95: ``lane[1].u_lane/update_error[4]_reg/CLK`` to ``lane[1].u_lane/cross_qi[12]_reg/CLK`` (SCD), -0.312 ns
-- clk at ss_100C_1v60: ``lane[1].u_lane/tap_capture[18]_reg/CLK`` to ``lane[1].u_lane/tap_write_data[22]_reg/CLK`` (SCD), +0.758 ns
-- clk at tt_025C_1v80: ``lane[1].u_lane/tap_capture[18]_reg/CLK`` to ``lane[1].u_lane/tap_write_data[22]_reg/CLK`` (SCD), +0.472 ns
-- ring_clk at ff_n40C_1v95: ``u_ring/shift_register[12]_reg/CLK`` to ``u_ring/frame_op[1]_reg/CLK`` (SCD), +0.027 ns
-- ring_clk at ss_100C_1v60: ``u_ring/u_response_sync/sync_stage_1_reg/CLK`` to ``u_ring/u_response_sync/sync_stage_2_reg/CLK`` (D), -0.061 ns
-- ring_clk at tt_025C_1v80: ``u_ring/u_response_sync/sync_stage_1_reg/CLK`` to ``u_ring/u_response_sync/sync_stage_2_reg/CLK`` (D), -0.036 ns
+- clk at ff_n40C_1v95: ``lane[0].u_lane/delay_write_data[1]_reg/CLK`` to ``lane[0].u_lane/real_sum[23]_reg/CLK`` (SCD), -0.423 ns
+- clk at ss_100C_1v60: ``lane[0].u_lane/delay_write_data[1]_reg/CLK`` to ``lane[0].u_lane/real_sum[23]_reg/CLK`` (SCD), -1.004 ns
+- clk at tt_025C_1v80: ``lane[0].u_lane/delay_write_data[1]_reg/CLK`` to ``lane[0].u_lane/real_sum[23]_reg/CLK`` (SCD), -0.622 ns
+- ring_clk at ff_n40C_1v95: ``u_ring/shift_register[17]_reg/CLK`` to ``u_ring/frame_data[16]_reg/CLK`` (SCD), +0.031 ns
+- ring_clk at ss_100C_1v60: ``u_ring/shift_register[17]_reg/CLK`` to ``u_ring/frame_data[16]_reg/CLK`` (SCD), +0.063 ns
+- ring_clk at tt_025C_1v80: ``u_ring/shift_register[17]_reg/CLK`` to ``u_ring/frame_data[16]_reg/CLK`` (SCD), +0.042 ns
 
 Verdict
 -------
 
 ::
 
-    FAIL clk ss_100C_1v60 tree skew 0.947 0.400
-    PASS clk ss_100C_1v60 SRAM pins +0.107 0.250
-    FAIL clk ss_100C_1v60 insertion delay 3.390 2.400
-    FAIL clk tt_025C_1v80 tree skew 0.561 0.230
-    PASS clk tt_025C_1v80 SRAM pins +0.077 0.250
-    FAIL clk tt_025C_1v80 insertion delay 1.902 1.350
-    FAIL clk ff_n40C_1v95 link skew 0.312 0.150
-    PASS clk ff_n40C_1v95 SRAM pins +0.055 0.250
-    FAIL clk ff_n40C_1v95 insertion delay 1.256 0.900
-    PASS ring_clk ss_100C_1v60 tree skew 0.079 0.200
-    PASS ring_clk tt_025C_1v80 tree skew 0.049 0.200
-    PASS ring_clk ff_n40C_1v95 tree skew 0.036 0.200
+    FAIL clk ss_100C_1v60 tree skew 1.206 0.400
+    PASS clk ss_100C_1v60 SRAM pins +0.186 0.250
+    FAIL clk ss_100C_1v60 insertion delay 3.386 2.400
+    FAIL clk tt_025C_1v80 tree skew 0.729 0.230
+    PASS clk tt_025C_1v80 SRAM pins +0.121 0.250
+    FAIL clk tt_025C_1v80 insertion delay 1.899 1.350
+    FAIL clk ff_n40C_1v95 link skew 0.423 0.150
+    PASS clk ff_n40C_1v95 SRAM pins +0.084 0.250
+    FAIL clk ff_n40C_1v95 insertion delay 1.253 0.900
+    PASS ring_clk ss_100C_1v60 tree skew 0.098 0.200
+    PASS ring_clk tt_025C_1v80 tree skew 0.063 0.200
+    PASS ring_clk ff_n40C_1v95 tree skew 0.047 0.200
     clock_report: FAIL

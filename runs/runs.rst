@@ -6,7 +6,7 @@ One row for each run that decided something. Setup figures are at ss_100C_1v60 i
 wires, and every SRAM figure rests on the typical-only SRAM view, so those figures are estimates. Cell area
 leaves out macros and tap cells. Run 6's figures are the flow's own after clock-tree repair. Run 7's timing
 figures are sign-off's, with extracted parasitics, and hold is the worst over the corners (ff_n40C_1v95).
-Run 8's, run 9's and run 10's timing figures are sign-off's too. ``runs/signoff.csv`` holds the main figures of run 10 (release 1.1) for both revisions as ``signoff run --record`` wrote them; run 9's are in the file at a55d190. Run 9's and run 10's rows are revision A; revision B's figures are in their records.
+Run 8's to run 11's timing figures are sign-off's too. ``runs/signoff.csv`` holds the main figures of run 11 (release 1.2) for both revisions as ``signoff run --record`` wrote them; run 9's are in the file at a55d190 and run 10's at 6ca8f9b. The rows of runs 9 to 11 are revision A; revision B's figures are in their records.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,13 @@ Run 8's, run 9's and run 10's timing figures are sign-off's too. ``runs/signoff.
      - 0
      - 592,967
      - 16_release_1_1.rst
+   * - 11
+     - 4168fc7
+     - release 1.2: ``DD_ENABLE`` taken at the slot start, revisions A and B from synthesis to GDS, views and sign-off in one ``make signoff`` (cc6a9b3)
+     - +0.072
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 589,597
+     - 17_release_1_2.rst
