@@ -14,7 +14,7 @@ A release is one `make -j3 signoff THREADS=8` from a clean checkout with an empt
 |---|---|---|---|
 | 1.0 | a55d190 (records run 9; its stages were built with the content of 2eaf296, its sign-off figures come from a791e96, which changed only the pending list) | run 9 ([record](runs/12_release_run.rst)) | first release: revisions A and B to GDS, views and sign-off; both SIGNOFF PASS; the `clk` tree open |
 | 1.1 | 6ca8f9b (records run 10, built from 7fa337f) | run 10 ([record](runs/16_release_1_1.rst)) | the `clk` tree of revision A rebuilt (calibrated clock wire model, leaves sized to their load, parents beside their leaves, balance at the leaves' parents capped by the insertion delay, slow parent and leaf nets repeated at global route, a routed skew stage ahead of the ECO stage), B's ECO script rerun on the new A unchanged; both SIGNOFF PASS; A's ECO stage adds no clock cell; tree skew at ss 1.050 to 0.947 ns, sign-off port skew of `clk` at ss 0.488 to 0.417 ns, mean insertion 3.443 to 3.390 ns; the `clk` tree still open |
-| 1.2 | the commit that adds this row (records run 11, built from cc6a9b3) | run 11 ([record](runs/17_release_1_2.rst)) | `DD_ENABLE` taken at the slot start (RTL 4168fc7), so that one `CTRL` write acts on whole slots, with the testbench run `ctrl_slot_start` that fails on the RTL before the mend; both revisions rebuilt from synthesis with the flow of release 1.1 unchanged, B's ECO script rerun on the new A; both SIGNOFF PASS; interface note and specification corrected (PAM weights 1/16 bit after the pulse centre, decisions up to the carrier phase, register and response details); setup at ss +0.475 to +0.072 ns (A) and the `clk` tree skew at ss 0.947 to 1.206 ns, from the skew stage's trunk repeater; the `clk` tree still open |
+| 1.2 | 8160d1c (records run 11, built from cc6a9b3) | run 11 ([record](runs/17_release_1_2.rst)) | `DD_ENABLE` taken at the slot start (RTL 4168fc7), so that one `CTRL` write acts on whole slots, with the testbench run `ctrl_slot_start` that fails on the RTL before the mend; both revisions rebuilt from synthesis with the flow of release 1.1 unchanged, B's ECO script rerun on the new A; both SIGNOFF PASS; interface note and specification corrected (PAM weights 1/16 bit after the pulse centre, decisions up to the carrier phase, register and response details); setup at ss +0.475 to +0.072 ns (A) and the `clk` tree skew at ss 0.947 to 1.206 ns, from the skew stage's trunk repeater; the `clk` tree still open |
 
 ## Status
 
