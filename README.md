@@ -64,7 +64,7 @@ What is open, in [signoff/pending](signoff/pending) and above:
 - Sign-off's port skew of `clk` at ss is 0.416 ns, 16 ps above the 0.40 ns that would leave the specification's 0.10 ns of the 0.5 ns limit for revision B's changes.
 - The ff link-skew target assumes that the two flops of a link share their leaf's parent. Links across parents remain, and their hold is judged only by sign-off, which passes for both revisions (review finding R16).
 - The testbench run `ctrl_slot_start` drives `DD_ENABLE` cleared together with `RUN`. `DD_ENABLE` changed with `FREEZE`, or set in the middle of a slot, changes the model's expected stream and has no vectors. That the writes land on every edge of a slot was measured once with a monitor in a scratch copy, at the bench's 12.66 ns and 80 ns clocks; the committed bench cannot see it from the ports.
-- CI takes 13 to 27 minutes depending on the machine (805 s for `make -j3 ci` on 4168fc7 with an empty build folder and HOME on a quiet machine, 1,634 s for 7fa337f beside the release run of 1.1), against an aim of 20. Global placement took 12 minutes in run 11 and 16 to 19 minutes before, because its first timing-driven pass runs on one thread ([CI record](runs/15_ci_time.rst)).
+- CI takes 14 to 27 minutes depending on the machine (839 s for `.ci/run` on 6268164 in a clean clone with an empty HOME on a quiet machine, 1,634 s for 7fa337f beside the release run of 1.1), against an aim of 20. Global placement took 12 minutes in run 11 and 16 to 19 minutes before, because its first timing-driven pass runs on one thread ([CI record](runs/15_ci_time.rst)).
 - The bench's eleven runs took 21.2 s of simulation in A's sign-off of run 11, against an aim of about 25 s. A single pass varies by about a fifth, and the rest of the time lies in the kit's SRAM model ([bench record](runs/10_bench_speed.rst)). The three surviving mutants (22, 90, 101) cannot be seen at the ports, and each is listed with its reason in [the bench record](runs/10_bench_speed.rst).
 - 5,583 antenna diodes remain (7% of the placed cells), 5,567 of them on nets that reach no SRAM input.
 - Every detailed route of an ECO computes pin access for the whole block, so even revision B's second round took 10 minutes in run 11.
