@@ -1,5 +1,5 @@
 .PHONY: checks checks-rtl checks-reset checks-loop checks-handshake checks-scan checks-hold checks-clock checks-eco-clock \
-	checks-floorplan checks-faults
+	checks-skew checks-floorplan checks-faults
 
 # Database on which hold repair's share of the cell area is measured.
 HOLD_DB ?= $(BUILD_DIR)/6_final.odb
@@ -11,7 +11,8 @@ CLOCK_DB ?= $(BUILD_DIR)/6_final.odb
 ECO_BEFORE_DB ?= $(BUILD_DIR)/5_skew.odb
 ECO_AFTER_DB ?= $(BUILD_DIR)/5_2_eco.odb
 
-checks: checks-reset checks-loop checks-handshake checks-scan checks-hold checks-clock checks-eco-clock checks-floorplan
+checks: checks-reset checks-loop checks-handshake checks-scan checks-hold checks-clock checks-eco-clock checks-skew \
+	checks-floorplan
 checks-rtl: checks-reset checks-loop checks-handshake
 
 # RESET WITH UNKNOWN STARTING STATE
@@ -42,6 +43,12 @@ checks-clock:
 checks-eco-clock:
 	$(OPENROAD) -python checks/eco_clock.py $(ECO_BEFORE_DB) $(ECO_AFTER_DB) --record
 
+# SKEW STAGE AGAINST ITS INPUT, AND THE FLOW'S CLOCK CELLS ON THE CLOCK TREES
+# The skew stage's logs and databases in the build folder, and 5_skew.odb and 6_final.odb traced from the
+# clock ports.
+checks-skew:
+	$(OPENROAD) -python checks/skew_stage.py --build $(BUILD_DIR) --record
+
 # FLOORPLAN, PORT REGISTERS AND SCAN CHAINS
 # The placed database is checked, then each database that the fault script spoils from it.
 checks-floorplan:
@@ -50,4 +57,5 @@ checks-floorplan:
 # SPOILED INPUTS
 # Each check must fail on its own spoiled input from tests/cases.
 checks-faults:
-	python3 checks/faults.py --hold-db $(HOLD_DB) --clock-db $(CLOCK_DB) --eco-before-db $(ECO_BEFORE_DB)
+	python3 checks/faults.py --hold-db $(HOLD_DB) --clock-db $(CLOCK_DB) --eco-before-db $(ECO_BEFORE_DB) \
+	    --skew-build $(BUILD_DIR)

@@ -10,19 +10,24 @@ CASES = common.ROOT / "tests" / "cases"
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
 
 parser = argparse.ArgumentParser()
-parser.add_argument("checks", nargs="*", default=["reset", "loop", "handshake", "scan", "hold", "clock", "eco_clock"])
+parser.add_argument("checks", nargs="*", default=["reset", "loop", "handshake", "scan", "hold", "clock", "eco_clock",
+                                                  "skew_stage_cells", "skew_stage_rounds"])
 parser.add_argument("--hold-db", default=str(common.ROOT / "build" / "jeddah_eq" / "6_final.odb"))
 parser.add_argument("--clock-db", default=str(common.ROOT / "build" / "jeddah_eq" / "6_final.odb"))
 parser.add_argument("--eco-before-db", default=str(common.ROOT / "build" / "jeddah_eq" / "5_skew.odb"))
+parser.add_argument("--skew-build", default=str(common.ROOT / "build" / "jeddah_eq"))
 parser.add_argument("--out", default=str(common.BUILD / "faults"))
 args = parser.parse_args()
 
 out = Path(args.out).resolve()
 
 
-def expected(case):
-    spoiler, text = (CASES / case / "expected.txt").read_text().strip().split(" ", 1)
-    return CASES / case / spoiler, text
+def expected(case, spoiler_name=None):
+    for line in (CASES / case / "expected.txt").read_text().strip().splitlines():
+        spoiler, text = line.split(" ", 1)
+        if spoiler_name is None or spoiler == spoiler_name:
+            return CASES / case / spoiler, text
+    raise RuntimeError(f"{case}/expected.txt has no line for {spoiler_name}")
 
 
 def run(command, log):
@@ -109,10 +114,35 @@ def eco_clock_case():
     return [*OPENROAD, "-python", "checks/eco_clock.py", args.eco_before_db, str(spoiled)], text
 
 
+# The skew-stage check on a copy of the skew stage's database with a clock repeater on a data net, the
+# rounds of the real build judged alongside.
+def skew_stage_cells_case():
+    spoiler, text = expected("skew_stage_faults", "data_net_repeater.py")
+    folder = out / "skew_stage_cells"
+    folder.mkdir(parents=True, exist_ok=True)
+    source = Path(args.skew_build) / "5_skew.odb"
+    spoiled = folder / "data_net_repeater.odb"
+    if run([*OPENROAD, "-python", str(spoiler), str(source), str(spoiled)], folder / "spoil.log") != 0:
+        raise RuntimeError(f"could not put a clock repeater on a data net of {source}")
+    return [*OPENROAD, "-python", "checks/skew_stage.py", "--build", args.skew_build, "--odb", str(spoiled)], text
+
+
+# The skew-stage check on a build folder whose skew stage kept run 11's worse round, with the real
+# database's clock cells traced alongside.
+def skew_stage_rounds_case():
+    spoiler, text = expected("skew_stage_faults", "kept_worse_round.py")
+    folder = out / "skew_stage_rounds"
+    if run(["python3", str(spoiler), str(folder)], out / "skew_stage_rounds.spoil.log") != 0:
+        raise RuntimeError("could not lay out the skew-stage logs of run 11")
+    return [*OPENROAD, "-python", "checks/skew_stage.py", "--build", str(folder),
+            "--odb", str(Path(args.skew_build) / "5_skew.odb")], text
+
+
 # DEMONSTRATIONS
 # Each check must fail on its spoiled input, and for the reason that the case expects.
 cases = {"reset": reset_case, "loop": loop_case, "handshake": handshake_case, "scan": scan_case, "hold": hold_case,
-         "clock": clock_case, "eco_clock": eco_clock_case}
+         "clock": clock_case, "eco_clock": eco_clock_case, "skew_stage_cells": skew_stage_cells_case,
+         "skew_stage_rounds": skew_stage_rounds_case}
 failed = 0
 out.mkdir(parents=True, exist_ok=True)
 for name in args.checks:

@@ -163,6 +163,47 @@ proc clock_balance_round {port tolerance target name} {
   return [expr {$inserted + [llength $resized]}]
 }
 
+# CLOCK NETS
+# The nets of the clock trees are those reached from a root net through buffers, inverters and delay
+# cells, and through the clock pins of clock gates. A net is never taken for a clock net by its driver's
+# cell name alone: synthesis and repair use clock inverters as logic too, and run 11's skew stage put a
+# clock repeater on such a data net. Returns a dict from net name to net.
+set ::clock_passing {__(clkbuf|clkinv|clkinvlp|clkdlybuf|buf|inv|dlygate|dlymetal)[0-9sd]*_[0-9]+$}
+
+proc clock_tree_nets_below {nets} {
+  set seen [dict create]
+  set pending $nets
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {__s?dlclkp_} $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      } elseif {![regexp $::clock_passing $master]} {
+        continue
+      }
+      set output [clock_output $inst]
+      if {$output ne "NULL"} { lappend pending $output }
+    }
+  }
+  return $seen
+}
+
+proc clock_tree_nets {ports} {
+  set roots {}
+  foreach port $ports {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "clock_tree_nets: port $port drives no net" }
+    lappend roots [$bterm getNet]
+  }
+  return [clock_tree_nets_below $roots]
+}
+
 # SLOW CLOCK NETS
 # Revision B freezes the tree and holds every net to 1.0 ns, and A's ECO stage repeats a clock net whose
 # loads pass 0.85 ns at ss. A tree stage therefore gives every clock net whose loads pass its limit a
@@ -172,30 +213,21 @@ proc clock_balance_round {port tolerance target name} {
 # at once, which took minutes an insertion.
 # With all set to 0, only the nets of the leaves' parents and of the leaves are read: the nets that cross
 # macro rows and detour round the macros. The trunk and branch nets run on met3 and met4 as estimated.
+# With all set to 1, every net of the port's tree is read.
 proc clock_slow_nets {port limit all} {
-  set block [ord::get_db_block]
+  if {$all} {
+    return [clock_slow_nets_in [dict values [clock_tree_nets [list $port]]] $limit]
+  }
   set nets {}
   dict for {parent leaves} [clock_leaf_parents $port] {
     lappend nets [clock_output $parent]
     foreach leaf $leaves { lappend nets [clock_output $leaf] }
   }
-  set seen [dict create]
-  set pending [expr {$all ? [list [[$block findBTerm $port] getNet]] : {}}]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      if {[clock_is_buffer $inst] || [regexp {dlclkp_} [[$inst getMaster] getName]]} {
-        set output [clock_output $inst]
-        if {$output ne "NULL"} { lappend pending $output }
-      }
-    }
-  }
+  return [clock_slow_nets_in $nets $limit]
+}
+
+# Every load pin of the nets must be found in the timing graph, since a pin left out would hide its slew.
+proc clock_slow_nets_in {nets limit} {
   set slow {}
   foreach net [lsort -unique $nets] {
     set far {}
@@ -205,7 +237,9 @@ proc clock_slow_nets {port limit all} {
       if {![$iterm isInputSignal]} continue
       if {[regexp {__diode_} [[[$iterm getInst] getMaster] getName]]} continue
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[llength $pin] != 1} continue
+      if {[llength $pin] != 1} {
+        error "clock_slow_nets: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] is not one pin of the timing graph"
+      }
       if {[get_property $pin slew_max] > $limit} {
         lappend far $pin
         lassign [$iterm getAvgXY] found x y

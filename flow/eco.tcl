@@ -135,37 +135,18 @@ foreach bterm $ports {
 # clock net with loads over 0.85 ns at ss (B's limit less the 15% margin of B's repair) gets a clkbuf_16
 # at the centroid of those loads. Run 8 had two such nets, one at 1.93 ns into the south channel and one
 # at 1.00 ns into split leaves along a macro edge. Timing repair below takes up the latency that a
-# repeater adds.
+# repeater adds. The clock nets are those of the trees below the clock ports (clock_tree_nets in
+# flow/clock_balance.tcl), not every net that a clock cell drives.
 set clock_slew_limit 0.85
-set clock_nets {}
-foreach net [get_nets -hierarchical *] {
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    if {[regexp {__clk(buf|inv)_} [get_property [get_cells -of_objects $driver] ref_name]]} {
-      dict set clock_nets [get_full_name $net] $net
-    }
-  }
-}
+source flow/clock_balance.tcl
 set repeaters 0
-dict for {name net} $clock_nets {
-  set far {}
-  set x 0
-  set y 0
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    set cell [get_cells -of_objects $load]
-    if {[get_property $load slew_max] > $clock_slew_limit && ![string match *__diode_* [get_property $cell ref_name]]} {
-      lappend far $load
-      lassign [[sta::sta_to_db_inst $cell] getLocation] load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-    }
+foreach port {clk ring_clk} {
+  set slow [clock_slow_nets_in [dict values [clock_tree_nets [list $port]]] $clock_slew_limit]
+  foreach entry $slow {
+    lassign $entry name x y far
+    puts "eco: clock net $name, [llength $far] loads over $clock_slew_limit ns moved behind a repeater at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
   }
-  if {![llength $far]} continue
-  set micron [$block getDbUnitsPerMicron]
-  set location [list [expr {$x / [llength $far] / double($micron)}] [expr {$y / [llength $far] / double($micron)}]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $far -location $location \
-    -buffer_name clock_repeater -net_name clock_repeater_net
-  puts "eco: clock net $name, [llength $far] loads over $clock_slew_limit ns moved behind a repeater at $location"
-  incr repeaters
+  incr repeaters [clock_repeat $slow $clock_slew_limit clock_repeater]
 }
 puts "eco: $repeaters clock repeaters"
 

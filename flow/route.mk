@@ -48,15 +48,18 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sum
 
 # CLOCK SKEW BALANCE
 # Each round extracts its database at ss in a session of its own, then measures the clk tree on that SPEF
-# file. While the skew exceeds SKEW_LIMIT, the round puts delay cells in front of the early leaves' parents,
-# routes them and writes skew/round_N.odb, from which the next round starts. The last round writes no
-# database, and the last one written (or the routed database) becomes 5_skew.odb. The logs take the
-# sessions' output rather than -log, because a Tcl error reaches only the output. The limit is the
-# specification's 0.40 ns at ss less 0.04 ns for the repeaters and repairs of the ECO stage. The padding
-# keeps the mean insertion delay at ss under SKEW_INSERTION, 0.04 ns below run 9's 3.44 ns.
+# file and judges the round before it: a round whose output has more skew or less setup slack at ss than
+# its input is rejected (skew/round_N.rejected), and the rounds end with that round's input. While the skew
+# exceeds SKEW_LIMIT, a round repeats slow clock nets, puts delay cells in front of the early leaves'
+# parents, routes them and writes skew/round_N.odb, from which the next round starts. The last round
+# writes no database, and the last database kept (or the routed database) becomes 5_skew.odb, named in
+# skew/kept.txt. The logs take the sessions' output rather than -log, because a Tcl error reaches only the
+# output. The limit is the specification's 0.40 ns at ss less 0.04 ns for the repeaters and repairs of the
+# ECO stage. The padding keeps the mean insertion delay at ss under SKEW_INSERTION, 0.02 ns below release
+# 1.1's 3.39 ns.
 SKEW_LIMIT ?= 0.36
 SKEW_ROUNDS ?= 2
-SKEW_INSERTION ?= 3.40
+SKEW_INSERTION ?= 3.37
 export SKEW_LIMIT SKEW_ROUNDS SKEW_INSERTION
 
 $(STAMPS)/skew.sum: FORCE | $(BUILD_DIR)/5_route.odb
@@ -65,17 +68,20 @@ $(STAMPS)/skew.sum: FORCE | $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/5_skew.odb: $(STAMPS)/skew.sum
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/skew
 	@echo "5_skew: started $$(date +%H:%M:%S)"
-	rm -f $(BUILD_DIR)/skew/round_*
-	@export SKEW_DB=$(BUILD_DIR)/5_route.odb SKEW_ROUND=1; \
+	rm -f $(BUILD_DIR)/skew/round_* $(BUILD_DIR)/skew/kept.txt $(BUILD_DIR)/logs/5_skew_*
+	@export SKEW_DB=$(BUILD_DIR)/5_route.odb SKEW_ROUND=1; input=$$SKEW_DB; \
 	while :; do \
 	    log=$(BUILD_DIR)/logs/5_skew_$$SKEW_ROUND; \
 	    SKEW_EXTRACT=1 $(OPENROAD) flow/skew.tcl > $${log}_rc.log 2>&1 || { tail -n 30 $${log}_rc.log >&2; exit 1; }; \
 	    $(OPENROAD) flow/skew.tcl > $$log.log 2>&1 || { tail -n 30 $$log.log >&2; exit 1; }; \
 	    grep -h '^skew:' $$log.log; \
+	    if test -f $(BUILD_DIR)/skew/round_$$((SKEW_ROUND - 1)).rejected; then SKEW_DB=$$input; break; fi; \
 	    test -f $(BUILD_DIR)/skew/round_$$SKEW_ROUND.odb || break; \
+	    input=$$SKEW_DB; \
 	    SKEW_DB=$(BUILD_DIR)/skew/round_$$SKEW_ROUND.odb; \
 	    SKEW_ROUND=$$((SKEW_ROUND + 1)); \
 	done; \
+	echo "skew: kept $$(basename $$SKEW_DB)" | tee $(BUILD_DIR)/skew/kept.txt; \
 	cp -f $$SKEW_DB $(BUILD_DIR)/5_skew.tmp.odb
 	mv -f $(BUILD_DIR)/5_skew.tmp.odb $@
 	@echo "5_skew: finished $$(date +%H:%M:%S)"
@@ -85,7 +91,7 @@ $(BUILD_DIR)/5_skew.odb: $(STAMPS)/skew.sum
 # reads. The stage fails while any slew, capacitance or fanout violator, unbuffered port, routing violation
 # or negative slack remains, and leaves 5_2_eco.tmp.odb for a look.
 $(STAMPS)/eco.sum: FORCE | $(BUILD_DIR)/5_skew.odb
-	$(call digest,$(BUILD_DIR)/5_skew.odb flow/eco.tcl flow/setup.tcl $(SDC_FUNC))
+	$(call digest,$(BUILD_DIR)/5_skew.odb flow/eco.tcl flow/clock_balance.tcl flow/setup.tcl $(SDC_FUNC))
 
 $(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(BUILD_DIR)/logs

@@ -73,6 +73,34 @@ puts [format "skew: round %d, ss setup %.3f ns, hold %.3f ns" $round \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 puts "skew: round $round measured in [expr {[clock seconds] - $start}] s"
 
+# JUDGEMENT OF THE LAST ROUND
+# Each round writes the figures of its input. A round is kept only if its output has no more skew and no
+# less setup slack than its input; otherwise it is rejected, the rounds end, and the stage keeps the
+# round's input. Run 11 kept a round that took the skew from 1.109 to 1.204 ns and the setup slack at ss
+# from 0.264 to 0.073 ns.
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set figures [open $skew_dir/round_$round.figures w]
+puts $figures [format "%.6f %.6f" $skew $setup]
+close $figures
+if {$round > 1} {
+  set previous [expr {$round - 1}]
+  set handle [open $skew_dir/round_$previous.figures]
+  lassign [read $handle] input_skew input_setup
+  close $handle
+  if {![string is double -strict $input_skew] || ![string is double -strict $input_setup]} {
+    error "skew: round_$previous.figures holds no figures"
+  }
+  if {$skew > $input_skew || $setup < $input_setup} {
+    set reject [open $skew_dir/round_$previous.rejected w]
+    close $reject
+    puts [format "skew: round %d rejected: skew %.3f to %.3f ns, ss setup %.3f to %.3f ns" \
+      $previous $input_skew $skew $input_setup $setup]
+    exit
+  }
+  puts [format "skew: round %d kept: skew %.3f to %.3f ns, ss setup %.3f to %.3f ns" \
+    $previous $input_skew $skew $input_setup $setup]
+}
+
 # TARGET
 # 0.15 ns before the latest parent, lowered where needed to keep the mean insertion delay at ss at or under
 # SKEW_INSERTION after padding (clock_balance_target in flow/clock_balance.tcl).
@@ -122,36 +150,17 @@ global_route -start_incremental
 # A parent behind a slow clock net is late by the net's slew, and a repeater that cures the slew later
 # would leave every parent balanced against it early. So a clock net with loads over 0.85 ns at ss (the
 # limit of the ECO stage) gets a clkbuf_16 at the centroid of those loads before the balance, which then
-# sees the new nets on placement estimates.
+# sees the new nets on placement estimates. The clock nets are those of the trees below the clock ports
+# (clock_tree_nets in flow/clock_balance.tcl), not every net that a clock cell drives.
 set clock_slew_limit 0.85
-set clock_nets {}
-foreach net [get_nets -hierarchical *] {
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    if {[regexp {__clk(buf|inv)_} [get_property [get_cells -of_objects $driver] ref_name]]} {
-      dict set clock_nets [get_full_name $net] $net
-    }
-  }
-}
 set repeaters 0
-dict for {name net} $clock_nets {
-  set far {}
-  set x 0
-  set y 0
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    set cell [get_cells -of_objects $load]
-    if {[get_property $load slew_max] > $clock_slew_limit && ![string match *__diode_* [get_property $cell ref_name]]} {
-      lappend far $load
-      lassign [[sta::sta_to_db_inst $cell] getLocation] load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-    }
+foreach port {clk ring_clk} {
+  set slow [clock_slow_nets_in [dict values [clock_tree_nets [list $port]]] $clock_slew_limit]
+  foreach entry $slow {
+    lassign $entry name x y far
+    puts "skew: round $round, clock net $name, [llength $far] loads over $clock_slew_limit ns moved behind a repeater at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
   }
-  if {![llength $far]} continue
-  set location [list [ord::dbu_to_microns [expr {$x / [llength $far]}]] [ord::dbu_to_microns [expr {$y / [llength $far]}]]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $far -location $location \
-    -buffer_name clock_repeater -net_name clock_repeater_net
-  puts "skew: round $round, clock net $name, [llength $far] loads over $clock_slew_limit ns moved behind a repeater at $location"
-  incr repeaters
+  incr repeaters [clock_repeat $slow $clock_slew_limit clock_repeater]
 }
 
 # BALANCE
@@ -162,7 +171,7 @@ dict for {name net} $clock_nets {
 set inserted [clock_balance_round clk 0.1 $target skew_balance]
 puts "skew: round $round, $repeaters clock repeaters, $inserted delay cells inserted or parents resized"
 if {!$inserted && !$repeaters} {
-  finish "no parent early on the target by more than 0.1 ns"
+  finish "no parent early on the target by more than 0.1 ns and by as much as a delay cell or a resize adds"
 }
 set start [clock seconds]
 
