@@ -8,6 +8,7 @@ read_sdc $::env(SDC_FUNC)
 # tree was estimated 0.25 ns slower than it routed.
 set_wire_rc -clock -resistance 2.32e-4 -capacitance 1.73e-4
 set block [ord::get_db_block]
+source flow/clock_balance.tcl
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would put the SRAM clock pins on a macro tree of their own, clocked well ahead of the flops.
@@ -137,10 +138,12 @@ proc cts_nearest {instances x y} {
 
 # STRAY FLOPS
 # The tree builder leaves an isolated flop on a branch net, where it is clocked early and with a slow edge.
-# Such a flop is moved to the nearest leaf below that branch.
+# Such a flop is moved to the nearest leaf below that branch. Here and below, the clock nets are those of
+# the trees below the root buffers and the gates (clock_tree_nets_below in flow/clock_balance.tcl).
 set strays 0
+set tree [clock_tree_nets_below $tree_nets]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {![dict exists $tree [$net getName]]} continue
   set flop_pins {}
   set branches 0
   foreach iterm [$net getITerms] {
@@ -183,8 +186,9 @@ proc cts_leaf_pins {net} {
 }
 
 set pending {}
+set tree [clock_tree_nets_below $tree_nets]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {![dict exists $tree [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} continue
   if {[[$driver getInst] getSourceType] ne "TIMING"} continue
@@ -258,8 +262,9 @@ foreach entry $sram_clocks {
 # tree, so each leaf gets the smallest of the three that drives its load, estimated as 2.5 fF a clock pin and
 # 0.2 fF a micron of half perimeter, with an edge under about 0.25 ns at ss. SRAM clock pins keep theirs.
 set resized 0
+set tree [clock_tree_nets_below $tree_nets]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {![dict exists $tree [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set leaf [$driver getInst]
@@ -289,7 +294,6 @@ puts "cts: $resized leaves made smaller"
 # median of its longer side, until no group is left to halve. The group
 # nearest the parent keeps it, and every other group gets a copy of the parent beside it, driven from the
 # same net, so that every leaf keeps the same number of stages from the root.
-source flow/clock_balance.tcl
 
 set row_edges {}
 foreach inst [$block getInsts] {
@@ -380,6 +384,96 @@ dict for {parent leaves} [clock_leaf_parents_below $tree_roots] {
   }
 }
 puts "cts: $copies parents copied beside their leaves"
+
+# GRANDPARENTS BESIDE THEIR PARENTS
+# The copies above sit beside their leaves, so the net that feeds them, one level up, reaches across the
+# tree's region. In run 11 these nets of the register tree spanned 1,100 to 1,500 um (half perimeter) to
+# 10 to 14 parents, and their clkbuf_16 drivers took 0.8 ns at ss with edges of 0.8 to 0.93 ns: the
+# late end of the routed tree. A net whose loads are all leaves' parents, spread over more than 600 um
+# or numbering more than 16, is grouped as the leaves are, and every group but the nearest gets a copy
+# of its driver beside it, driven from the same net, so that every sink keeps the number of stages that
+# it had. Only this level is split: repeated up the tree, the copies gathered on the trunk's first
+# levels and slowed them far more (a trial put 32 loads on one trunk net).
+set trunk_copies 0
+set trunk_nets 0
+set leaf_parents [clock_leaf_parents_below $tree_roots]
+set grandparent_nets [dict create]
+dict for {parent leaves} $leaf_parents {
+  set feed [[$parent findITerm [expr {[clock_is_buffer $parent] ? "A" : "CLK"}]] getNet]
+  if {$feed ne "NULL"} { dict set grandparent_nets [$feed getName] $feed }
+}
+dict for {name net} $grandparent_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set trunk [$driver getInst]
+  if {![clock_is_buffer $trunk] || [$trunk getSourceType] ne "TIMING"} continue
+  set loads {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $leaf_parents [$iterm getInst]]} {
+      lappend loads [$iterm getInst]
+    } else {
+      incr others
+    }
+  }
+  if {$others || [llength $loads] < 2} continue
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= 600000 && [llength $loads] <= 16} continue
+  set groups {}
+  set pending [list [lmap load $loads {list {*}[$load getLocation] $load}]]
+  while {[llength $pending]} {
+    set pending [lassign $pending points]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] > 16 || ([llength $points] > 1 && $width + $height > 600000)} {
+      set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+      set half [expr {[llength $sorted] / 2}]
+      lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    } else {
+      lappend groups $points
+    }
+  }
+  if {[llength $groups] < 2} continue
+  lassign [$trunk getLocation] trunk_x trunk_y
+  set nearest ""
+  foreach points $groups {
+    set distance [expr {[tcl::mathop::+ {*}[lmap point $points {expr {abs([lindex $point 0] - $trunk_x) + abs([lindex $point 1] - $trunk_y)}}]] / [llength $points]}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $points
+      set nearest_distance $distance
+    }
+  }
+  set feed [[$trunk findITerm A] getNet]
+  foreach points $groups {
+    if {$points eq $nearest} continue
+    set copy [odb::dbInst_create $block [$trunk getMaster] "clock_grandparent_$trunk_copies"]
+    set copy_net [odb::dbNet_create $block "clock_grandparent_net_$trunk_copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm X] connect $copy_net
+    $copy setSourceType TIMING
+    $copy setLocation $trunk_x $trunk_y
+    $copy setPlacementStatus PLACED
+    foreach point $points {
+      set load [lindex $point 2]
+      [$load findITerm A] disconnect
+      [$load findITerm A] connect $copy_net
+    }
+    incr trunk_copies
+  }
+  incr trunk_nets
+}
+puts "cts: $trunk_nets nets of the leaves' parents split, $trunk_copies drivers copied beside their parents"
 
 proc cts_gate_of {iterm} {
   set net [$iterm getNet]
