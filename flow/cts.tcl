@@ -387,9 +387,9 @@ puts "cts: $copies parents copied beside their leaves"
 
 # DRIVERS OF THE LEAVES' PARENTS SPLIT
 # The copies above sit beside their leaves, so the net that feeds them, one level up, reaches across the
-# tree's region. In run 11 these nets of the register tree spanned 1,100 to 1,500 um (half perimeter) to
-# 10 to 14 parents, and their clkbuf_16 drivers took 0.8 ns at ss with edges of 0.8 to 0.93 ns: the
-# late end of the routed tree. The loads of a net whose loads are all leaves' parents, spread over more
+# tree's region. In run 11 the eight such nets of the register tree spanned 900 to 1,500 um (half
+# perimeter) to 7 to 14 parents, and their clkbuf_16 drivers took 0.55 to 0.8 ns at ss with edges up to
+# 0.93 ns: the late end of the routed tree. The loads of a net whose loads are all leaves' parents, spread over more
 # than 600 um or numbering more than 16, are halved at the median of the longer side until no group is
 # left to halve. The group nearest the driver keeps it, and every other group gets a copy of the driver,
 # placed at the driver and fed from the same net, so that each driver carries a share of the wire and
