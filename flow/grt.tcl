@@ -80,6 +80,29 @@ if {[sta::worst_slack_cmd max] < 0} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
+
+# FINAL PASSES
+# The last incremental route can detour a net that the repair had left short. In a trial on run 11's
+# placement with the split drivers of the leaves' parents, it routed lane 0's update_sample[11], which
+# had just taken five more diodes, at 0.64 pF, with a 5 ns edge and setup at -2.65 ns. So while a slew or
+# capacitance violator or negative setup slack remains on the global routes, the repair and the
+# incremental route run again, at most twice.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set setup_slack [sta::worst_slack_cmd max]
+  if {!$violators && $setup_slack >= 0} break
+  puts [format "route: final pass %d, %d slew or capacitance violators, setup %.3f ns" $pass $violators [expr {$setup_slack * 1e9}]]
+  repair_design_rules
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
+}
 check_placement -verbose
 check_antennas -report_file $::env(BUILD_DIR)/reports/antenna_grt.rpt
 
