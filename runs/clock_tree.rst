@@ -19,12 +19,12 @@ Sinks
 ========  ============  =====  =========  ========  =========  ========  ==============  ==============  ==============  =================  =========
 clock     corner        flops  SRAM pins  min (ns)  mean (ns)  max (ns)  tree skew (ns)  flop skew (ns)  SRAM pins (ns)  SRAM - flops (ns)  slew (ps)
 ========  ============  =====  =========  ========  =========  ========  ==============  ==============  ==============  =================  =========
-clk       ff_n40C_1v95  5584   16         1.041     1.253      1.536     0.495           0.495           1.221 to 1.460  +0.084             95
-clk       ss_100C_1v60  5584   16         2.872     3.386      4.078     1.206           1.206           3.220 to 3.885  +0.186             201
-clk       tt_025C_1v80  5584   16         1.593     1.899      2.321     0.729           0.729           1.832 to 2.206  +0.121             128
-ring_clk  ff_n40C_1v95  103    0          0.505     0.529      0.552     0.047           0.047           -               -                  87
-ring_clk  ss_100C_1v60  103    0          1.356     1.407      1.454     0.098           0.098           -               -                  187
-ring_clk  tt_025C_1v80  103    0          0.760     0.793      0.824     0.063           0.063           -               -                  118
+clk       ff_n40C_1v95  5584   16         1.092     1.248      1.405     0.313           0.313           1.197 to 1.331  +0.014             96
+clk       ss_100C_1v60  5584   16         3.053     3.353      3.699     0.646           0.646           3.162 to 3.508  -0.025             204
+clk       tt_025C_1v80  5584   16         1.671     1.877      2.108     0.437           0.437           1.783 to 1.994  +0.008             130
+ring_clk  ff_n40C_1v95  103    0          0.488     0.513      0.536     0.048           0.048           -               -                  88
+ring_clk  ss_100C_1v60  103    0          1.294     1.345      1.394     0.100           0.100           -               -                  189
+ring_clk  tt_025C_1v80  103    0          0.727     0.761      0.792     0.065           0.065           -               -                  119
 ========  ============  =====  =========  ========  =========  ========  ==============  ==============  ==============  =================  =========
 
 Links and leaves' parents
@@ -33,36 +33,36 @@ Links and leaves' parents
 ========  ============  =====  ==============  ==================  ===============  ===================  ==================
 clock     corner        links  link skew (ns)  capture later (ns)  leaves' parents  parent arrival (ns)  parent spread (ns)
 ========  ============  =====  ==============  ==================  ===============  ===================  ==================
-clk       ff_n40C_1v95  6073   -0.423          +0.416              128              0.951 to 1.398       0.447
-clk       ss_100C_1v60  6073   -1.004          +0.976              128              2.599 to 3.704       1.105
-clk       tt_025C_1v80  6073   -0.622          +0.608              128              1.446 to 2.113       0.666
-ring_clk  ff_n40C_1v95  99     +0.031          +0.031              1                0.382 to 0.382       0.000
-ring_clk  ss_100C_1v60  99     +0.063          +0.063              1                1.005 to 1.005       0.000
-ring_clk  tt_025C_1v80  99     +0.042          +0.042              1                0.571 to 0.571       0.000
+clk       ff_n40C_1v95  6073   +0.190          +0.190              128              0.987 to 1.263       0.276
+clk       ss_100C_1v60  6073   -0.466          +0.351              128              2.758 to 3.425       0.668
+clk       tt_025C_1v80  6073   -0.284          +0.262              128              1.509 to 1.894       0.385
+ring_clk  ff_n40C_1v95  99     +0.031          +0.031              1                0.371 to 0.371       0.000
+ring_clk  ss_100C_1v60  99     +0.066          +0.066              1                0.954 to 0.954       0.000
+ring_clk  tt_025C_1v80  99     +0.044          +0.044              1                0.546 to 0.546       0.000
 ========  ============  =====  ==============  ==================  ===============  ===================  ==================
 
-- clk at ff_n40C_1v95: ``lane[0].u_lane/delay_write_data[1]_reg/CLK`` to ``lane[0].u_lane/real_sum[23]_reg/CLK`` (SCD), -0.423 ns
-- clk at ss_100C_1v60: ``lane[0].u_lane/delay_write_data[1]_reg/CLK`` to ``lane[0].u_lane/real_sum[23]_reg/CLK`` (SCD), -1.004 ns
-- clk at tt_025C_1v80: ``lane[0].u_lane/delay_write_data[1]_reg/CLK`` to ``lane[0].u_lane/real_sum[23]_reg/CLK`` (SCD), -0.622 ns
+- clk at ff_n40C_1v95: ``lane[0].u_lane/real_carry[20]_reg/CLK`` to ``lane[0].u_lane/update_error[0]_reg/CLK`` (SCD), +0.190 ns
+- clk at ss_100C_1v60: ``lane[0].u_lane/delay_read_address[6]_reg/CLK`` to ``lane[0].u_lane/delay_read_address[0]_reg/CLK`` (SCD), -0.466 ns
+- clk at tt_025C_1v80: ``lane[0].u_lane/delay_read_address[6]_reg/CLK`` to ``lane[0].u_lane/delay_read_address[0]_reg/CLK`` (SCD), -0.284 ns
 - ring_clk at ff_n40C_1v95: ``u_ring/shift_register[17]_reg/CLK`` to ``u_ring/frame_data[16]_reg/CLK`` (SCD), +0.031 ns
-- ring_clk at ss_100C_1v60: ``u_ring/shift_register[17]_reg/CLK`` to ``u_ring/frame_data[16]_reg/CLK`` (SCD), +0.063 ns
-- ring_clk at tt_025C_1v80: ``u_ring/shift_register[17]_reg/CLK`` to ``u_ring/frame_data[16]_reg/CLK`` (SCD), +0.042 ns
+- ring_clk at ss_100C_1v60: ``u_ring/shift_register[17]_reg/CLK`` to ``u_ring/frame_data[16]_reg/CLK`` (SCD), +0.066 ns
+- ring_clk at tt_025C_1v80: ``u_ring/shift_register[17]_reg/CLK`` to ``u_ring/frame_data[16]_reg/CLK`` (SCD), +0.044 ns
 
 Verdict
 -------
 
 ::
 
-    FAIL clk ss_100C_1v60 tree skew 1.206 0.400
-    PASS clk ss_100C_1v60 SRAM pins +0.186 0.250
-    FAIL clk ss_100C_1v60 insertion delay 3.386 2.400
-    FAIL clk tt_025C_1v80 tree skew 0.729 0.230
-    PASS clk tt_025C_1v80 SRAM pins +0.121 0.250
-    FAIL clk tt_025C_1v80 insertion delay 1.899 1.350
-    FAIL clk ff_n40C_1v95 link skew 0.423 0.150
-    PASS clk ff_n40C_1v95 SRAM pins +0.084 0.250
-    FAIL clk ff_n40C_1v95 insertion delay 1.253 0.900
-    PASS ring_clk ss_100C_1v60 tree skew 0.098 0.200
-    PASS ring_clk tt_025C_1v80 tree skew 0.063 0.200
-    PASS ring_clk ff_n40C_1v95 tree skew 0.047 0.200
+    FAIL clk ss_100C_1v60 tree skew 0.646 0.400
+    PASS clk ss_100C_1v60 SRAM pins -0.025 0.250
+    FAIL clk ss_100C_1v60 insertion delay 3.353 2.400
+    FAIL clk tt_025C_1v80 tree skew 0.437 0.230
+    PASS clk tt_025C_1v80 SRAM pins +0.008 0.250
+    FAIL clk tt_025C_1v80 insertion delay 1.877 1.350
+    FAIL clk ff_n40C_1v95 link skew 0.190 0.150
+    PASS clk ff_n40C_1v95 SRAM pins +0.014 0.250
+    FAIL clk ff_n40C_1v95 insertion delay 1.248 0.900
+    PASS ring_clk ss_100C_1v60 tree skew 0.100 0.200
+    PASS ring_clk tt_025C_1v80 tree skew 0.065 0.200
+    PASS ring_clk ff_n40C_1v95 tree skew 0.048 0.200
     clock_report: FAIL

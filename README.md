@@ -15,8 +15,13 @@ A release is one `make -j3 signoff THREADS=8` from a clean checkout with an empt
 | 1.0 | a55d190 (records run 9; its stages were built with the content of 2eaf296, its sign-off figures come from a791e96, which changed only the pending list) | run 9 ([record](runs/12_release_run.rst)) | first release: revisions A and B to GDS, views and sign-off; both SIGNOFF PASS; the `clk` tree open |
 | 1.1 | 6ca8f9b (records run 10, built from 7fa337f) | run 10 ([record](runs/16_release_1_1.rst)) | the `clk` tree of revision A rebuilt (calibrated clock wire model, leaves sized to their load, parents beside their leaves, balance at the leaves' parents capped by the insertion delay, slow parent and leaf nets repeated at global route, a routed skew stage ahead of the ECO stage), B's ECO script rerun on the new A unchanged; both SIGNOFF PASS; A's ECO stage adds no clock cell; tree skew at ss 1.050 to 0.947 ns, sign-off port skew of `clk` at ss 0.488 to 0.417 ns, mean insertion 3.443 to 3.390 ns; the `clk` tree still open |
 | 1.2 | 8160d1c (records run 11, built from cc6a9b3) | run 11 ([record](runs/17_release_1_2.rst)) | `DD_ENABLE` taken at the slot start (RTL 4168fc7), so that one `CTRL` write acts on whole slots, with the testbench run `ctrl_slot_start` that fails on the RTL before the mend; both revisions rebuilt from synthesis with the flow of release 1.1 unchanged, B's ECO script rerun on the new A; both SIGNOFF PASS; interface note and specification corrected (PAM weights 1/16 bit after the pulse centre, decisions up to the carrier phase, register and response details); setup at ss +0.475 to +0.072 ns (A) and the `clk` tree skew at ss 0.947 to 1.206 ns, from the skew stage's trunk repeater; the `clk` tree still open |
+| 1.3 | named in the Status below (records run 12, built from acd55ff) | run 12 ([record](runs/18_release_1_3.rst)) | skew stage keeps a round only if skew does not rise and ss setup does not fall, and takes clock nets from the traced trees (not by cell name) in the skew and ECO stages and in the tree's own loops; the drivers of wide leaves' parent nets are split; global route repairs again while slew, capacitance or setup misses remain; own check `make checks-skew` (fails on run 11's rebuilt database, passes on run 12); both SIGNOFF PASS; `clk` tree skew at ss 1.206 to 0.646 ns, at tt 0.729 to 0.437 ns, link skew at ff 0.423 to 0.190 ns, insertion 3.386 to 3.353 ns, all at or below release 1.1's figures; targets still missed |
 
 ## Status
+
+Release 1.3 is run 12: one `make -j3 signoff THREADS=8` in a clean clone of acd55ff with an empty build folder (06:57 start lost with a machine change; the counted run ran 09:11 to 11:44). Revision A ended SIGNOFF PASS (`jeddah_eq`, 29 passed) and revision B SIGNOFF PASS (`jeddah_eq_b`, 30 passed). Sign-off setup slack at ss, func: +0.384 ns (A) and +0.416 ns (B); hold +0.084 ns (A) and +0.047 ns (B). `make signoff` ends with an error only from the project's clock-tree check, whose targets stay missed. Run 12's `clk` tree (`make checks-clock` on A's `6_final.odb`, [runs/clock_tree.rst](runs/clock_tree.rst)): tree skew 0.646 / 0.437 ns at ss / tt (release 1.1: 0.947 / 0.561; release 1.2: 1.206 / 0.729), link skew at ff 0.190 ns (0.312; 0.423), mean insertion 3.353 / 1.877 / 1.248 ns at ss / tt / ff (3.390 / 1.902 / 1.256; 3.386 / 1.899 / 1.253). Every figure is at or below release 1.1's; the targets (0.40 / 0.23, 0.15, 2.4 / 1.35 / 0.9 ns) are still missed. The skew stage's round 1 took the routed tree from 0.719 to 0.646 ns with five delay cells and was kept (ss setup 0.356 to 0.357 ns); round 2 inserted nothing. The own check `make checks-skew` passes on run 12 and fails on run 11's database rebuilt from cc6a9b3 (round 1 kept with skew 1.109 to 1.204 ns; `lane[0].u_lane/clock_repeater8854` on the data net `lane[0].u_lane/_06388_`). The rows of the table below that name run 11 were not yet rewritten with run 12's figures; [the release record](runs/18_release_1_3.rst) holds run 12's.
+
+### Release 1.2 status (run 11)
 
 Revisions A and B both pass the `signoff` command (SIGNOFF PASS) in release 1.2. Run 11 was one `make -j3 signoff THREADS=8` in a clean clone of cc6a9b3 with an empty build folder and nothing merged into it while it ran: it built A from synthesis to GDS and views, built B on A's routed database, ran every own check with its spoiled inputs, and ran `signoff run --record` for both configurations. `jeddah_eq` ended SIGNOFF PASS with 29 checks passed and `jeddah_eq_b` with 30 (B adds `frozen` against A's routed database); `lock` ran and passed in both. `make signoff` itself ends with an error, because one of the project's own checks fails: the `clk` tree misses the skew and insertion-delay targets that the specification derives from the timing budget (below). So the clock-tree class stays open as the own row `own:clock_tree` in `signoff/pending`, and the project holds revision A as not signed off until it closes, although both sign-off runs end SIGNOFF PASS.
 
