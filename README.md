@@ -15,7 +15,7 @@ A release is one `make -j3 signoff THREADS=8` from a clean checkout with an empt
 | 1.0 | a55d190 (records run 9; its stages were built with the content of 2eaf296, its sign-off figures come from a791e96, which changed only the pending list) | run 9 ([record](runs/12_release_run.rst)) | first release: revisions A and B to GDS, views and sign-off; both SIGNOFF PASS; the `clk` tree open |
 | 1.1 | 6ca8f9b (records run 10, built from 7fa337f) | run 10 ([record](runs/16_release_1_1.rst)) | the `clk` tree of revision A rebuilt (calibrated clock wire model, leaves sized to their load, parents beside their leaves, balance at the leaves' parents capped by the insertion delay, slow parent and leaf nets repeated at global route, a routed skew stage ahead of the ECO stage), B's ECO script rerun on the new A unchanged; both SIGNOFF PASS; A's ECO stage adds no clock cell; tree skew at ss 1.050 to 0.947 ns, sign-off port skew of `clk` at ss 0.488 to 0.417 ns, mean insertion 3.443 to 3.390 ns; the `clk` tree still open |
 | 1.2 | 8160d1c (records run 11, built from cc6a9b3) | run 11 ([record](runs/17_release_1_2.rst)) | `DD_ENABLE` taken at the slot start (RTL 4168fc7), so that one `CTRL` write acts on whole slots, with the testbench run `ctrl_slot_start` that fails on the RTL before the mend; both revisions rebuilt from synthesis with the flow of release 1.1 unchanged, B's ECO script rerun on the new A; both SIGNOFF PASS; interface note and specification corrected (PAM weights 1/16 bit after the pulse centre, decisions up to the carrier phase, register and response details); setup at ss +0.475 to +0.072 ns (A) and the `clk` tree skew at ss 0.947 to 1.206 ns, from the skew stage's trunk repeater; the `clk` tree still open |
-| 1.3 | named in the Status below (records run 12, built from acd55ff) | run 12 ([record](runs/18_release_1_3.rst)) | skew stage keeps a round only if skew does not rise and ss setup does not fall, and takes clock nets from the traced trees (not by cell name) in the skew and ECO stages and in the tree's own loops; the drivers of wide leaves' parent nets are split; global route repairs again while slew, capacitance or setup misses remain; own check `make checks-skew` (fails on run 11's rebuilt database, passes on run 12); both SIGNOFF PASS; `clk` tree skew at ss 1.206 to 0.646 ns, at tt 0.729 to 0.437 ns, link skew at ff 0.423 to 0.190 ns, insertion 3.386 to 3.353 ns, all at or below release 1.1's figures; targets still missed |
+| 1.3 | a147cd8 (records run 12, built from acd55ff) | run 12 ([record](runs/18_release_1_3.rst)) | skew stage keeps a round only if skew does not rise and ss setup does not fall, and takes clock nets from the traced trees (not by cell name) in the skew and ECO stages and in the tree's own loops; the drivers of wide leaves' parent nets are split; global route repairs again while slew, capacitance or setup misses remain; own check `make checks-skew` (fails on run 11's rebuilt database, passes on run 12); both SIGNOFF PASS; `clk` tree skew at ss 1.206 to 0.646 ns, at tt 0.729 to 0.437 ns, link skew at ff 0.423 to 0.190 ns, insertion 3.386 to 3.353 ns, all at or below release 1.1's figures; targets still missed |
 
 ## Status
 
@@ -64,7 +64,8 @@ Figures before the clock tree rest on ideal clocks and wire estimates, and every
 
 What is open, in [signoff/pending](signoff/pending) and above:
 - The clock-tree class is open (`own:clock_tree` in `signoff/pending`), so the project holds revision A as not signed off, and `make signoff` ends with an error on the project's own clock-tree check although both sign-off runs pass. The misses and their amounts are in the Status above. Four attempts are recorded: the redesign that took insertion from 4.50 to 3.44 ns ([clock tree record](runs/07_clock_tree.rst)), a trial that rebuilt the leaves' parents ([trial record](runs/13_clock_tree_trial.rst)), a tree built wholly from an own plan ([plan record](runs/14_clock_tree_plan.rst)), and release 1.1's rebuilt tree ([release record](runs/16_release_1_1.rst)), whose flow release 1.2 ran again on the mended RTL. The latest sinks sit under the register tree's upper levels, and in run 11 under the skew stage's repeater on a third-level trunk net. Padding the early parents further would raise the insertion delay above 3.40 ns. The distance from the west pin bounds a balanced tree near 2.3 to 2.5 ns at ss (the specification; review finding R15 puts the farthest sink alone at 2.53 to 2.74 ns), so the insertion target has no margin on this floorplan.
-- The routed skew stage keeps a round even when it raises the skew (run 11: 1.109 to 1.204 ns, with 0.19 ns of the flow's setup slack lost), and it takes every net driven by a `clkbuf` or `clkinv` cell for a clock net, so in run 11 it also buffered a data net (`lane[0].u_lane/_06388_`). Its second round in run 11 found no parent early on its target although parents lay 0.21 ns below it; the cause was not looked into ([release record](runs/17_release_1_2.rst)).
+- (Release 1.2, mended in release 1.3) The routed skew stage kept a round that raised the skew and took nets driven by `clkbuf` or `clkinv` cells for clock nets; release 1.3 judges each round against its input and traces the clock trees, and `make checks-skew` checks both (run 12 passes; run 11's rebuilt database fails).
+- Global route took 58 minutes in run 12 against 16 in run 11 (its setup repair and the added repair passes); the cause was not found.
 - Setup at ss is +0.072 ns in A and +0.125 ns in B, 0.40 ns less than in release 1.1, because the worst path launches below that repeater.
 - Sign-off's port skew of `clk` at ss is 0.416 ns, 16 ps above the 0.40 ns that would leave the specification's 0.10 ns of the 0.5 ns limit for revision B's changes.
 - The ff link-skew target assumes that the two flops of a link share their leaf's parent. Links across parents remain, and their hold is judged only by sign-off, which passes for both revisions (review finding R16).
