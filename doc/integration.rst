@@ -108,7 +108,7 @@ Clocks and resets
      - ring shift register
      - 1.28 / 0.72 / 0.49 ns
 
-The insertion delays are the mean clock arrival at the registers of run 12's routed database of revision A (release 1.3, built from acd55ff), without derates, as ``make views`` reports it (``views: func ss mean arrival of clk 3.1934 ns``, tt 1.7876 ns, ff 1.1882 ns; ``ring_clk`` 1.2814, 0.7243 and 0.4889 ns). Revision B keeps the tree, and its figures differ by less than 5 ps (``clk`` 3.1961, 1.7892 and 1.1893 ns). Release 1.2 (run 11) had 3.22 / 1.81 / 1.19 ns for ``clk`` and 1.34 / 0.76 / 0.50 ns for ``ring_clk``. Port budgets count from this arrival, and the chip must clock our neighbors' port registers close to it.
+The insertion delays are the mean clock arrival at the registers of run 12's routed database of revision A (release 1.3, built from acd55ff), without derates, as ``make views`` reports it (``views: func ss mean arrival of clk 3.1934 ns``, tt 1.7876 ns, ff 1.1882 ns; ``ring_clk`` 1.2814, 0.7243 and 0.4889 ns). Revision B keeps the tree, and its figures differ by less than 5 ps (``clk`` 3.1961, 1.7892 and 1.1893 ns). Port budgets count from this arrival, and the chip must clock our neighbors' port registers close to it.
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain. Each must reach its synchronizers within 12.66 ns.
 

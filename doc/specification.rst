@@ -392,16 +392,16 @@ The tree builder's leaves are reworked before the tree is balanced, because the 
 - A leaf that spans more than 100 um (half perimeter) is split at the median of its longer side, and each leaf is moved to the middle of its pins. A flop that the builder left on a branch net goes to the nearest leaf below that branch.
 - Each leaf is the smallest of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` that drives its load with an edge under about 0.25 ns at ss. The parents drive 10 to 30 leaves, and their stage is the slowest of the tree, so a smaller leaf input shortens every path.
 - The leaves of one parent are grouped by the band between the macro rows in which they lie, and a group of more than 16 leaves is halved. The group nearest the parent keeps it, and every other group gets a copy of the parent beside it, driven from the same net. Every leaf therefore keeps the same number of stages from the root, and no parent net crosses a macro row. In run 9 the two nets that crossed one were routed at 1.6 and 3.7 mm against 1.2 mm estimated, half of it on met1 and met2.
-- The copies of the parents sit beside their leaves, so the net one level up that feeds them reaches across its part of the die. A net whose loads are all leaves' parents and spread over more than 600 um (half perimeter), or number more than 16, has its loads halved at the median of the longer side until no group is left to halve. The group nearest the driver keeps it, and every other group gets a copy of the driver, placed beside it and fed from the same net, so that the wire is shared between drivers and every sink keeps its number of stages. In run 11, before this step, the eight such nets of the register tree spanned 900 to 1,500 um to 7 to 14 parents, and their ``clkbuf_16`` drivers took 0.55 to 0.8 ns at ss with edges up to 0.93 ns: the late end of the routed tree. Copies at the groups' centres were tried and moved the long wire one level up instead.
+- The copies of the parents sit beside their leaves, so the net one level up that feeds them reaches across its part of the die. A net whose loads are all leaves' parents and spread over more than 600 um (half perimeter), or number more than 16, has its loads halved at the median of the longer side until no group is left to halve. The group nearest the driver keeps it, and every other group gets a copy of the driver, placed beside it and fed from the same net, so that the wire is shared between drivers and every sink keeps its number of stages. One ``clkbuf_16`` driving such a net alone takes over half a nanosecond at ss with a slow edge and becomes the late end of the routed tree; copies placed at the groups' centres instead would only move the long wire one level up.
 
 The tree is balanced where the gated trees and the register tree meet the leaves' parents, not at the gates. For every parent the mean late arrival of its sinks at ss is measured, and every parent that is early on a target by more than 0.1 ns gets a delay cell at its input (``clkbuf_2`` or a ``clkdlybuf4s`` cell, never more delay than is missing), or becomes a ``clkbuf_8`` where less than a cell's delay is missing. This is done twice.
 
 - At the clock-tree stage, on placement parasitics, up to 0.15 ns below the latest parent, in at most four rounds, with the target lowered where needed so that the padding keeps the mean insertion delay at ss at or under 3.38 ns (run 9's tree estimated 3.419 ns here with the wire model below and routed at 3.443 ns). The clock wires are estimated at 0.173 fF and 0.232 ohm a micron, the average of run 9's extracted clock wires, where the platform's met3 figure of 0.215 fF made the tree look 0.25 ns slower than it routed.
-- On the routed and extracted database, in a stage of its own ahead of the ECO stage, when the tree skew at ss exceeds 0.36 ns (0.40 ns less 0.04 ns for the ECO stage), in at most two rounds, each extracted again, padded, routed incrementally. The target is again 0.15 ns below the latest parent, lowered where needed so that the padding keeps the mean insertion delay at ss under 3.37 ns, 0.02 ns below release 1.1's 3.39 ns. Each round's output is measured on its own extraction and kept only if its tree skew is no higher and its setup slack at ss no lower than its input's; otherwise the stage ends and keeps that input. In run 11 the stage kept a round that raised the skew from 1.109 to 1.204 ns and cut the setup slack at ss from 0.264 to 0.073 ns.
+- On the routed and extracted database, in a stage of its own ahead of the ECO stage, when the tree skew at ss exceeds 0.36 ns (0.40 ns less 0.04 ns for the ECO stage), in at most two rounds, each extracted again, padded, routed incrementally. The target is again 0.15 ns below the latest parent, lowered where needed so that the padding keeps the mean insertion delay at ss under 3.37 ns, 0.02 ns below release 1.1's 3.39 ns. Each round's output is measured on its own extraction and kept only if its tree skew is no higher and its setup slack at ss no lower than its input's; otherwise the stage ends and keeps that input, so that the stage never hands on a tree or a worst path that is worse than the one it was given.
 
-A parent early by less than the shortest delay cell (0.28 ns) and by more than a ``clkbuf_8`` would add stays as it is. In run 11 the latest parents were so late that the insertion limit set the target 0.21 ns above the earliest parent, and no parent could be padded.
+A parent early by less than the shortest delay cell (0.28 ns) and by more than a ``clkbuf_8`` would add stays as it is, since no cell closes that gap without passing the target; where the insertion limit lifts the target to within 0.28 ns of the earliest parents, a round therefore pads nothing.
 
-The global-route stage does not balance, since its estimate of the early end of run 9's tree was 0.25 ns late, but it repeats every net of a leaves' parent or of a leaf whose loads pass 0.5 ns of transition at ss on the global routes with a ``clkbuf_16`` at the middle of those loads, since run 9's routed clock edges came out up to 1.66 times their global-route estimate and its only detours were on two parents' nets. The trunk and branch nets run on met3 and met4 as estimated. The skew stage repeats any net of a clock tree, of any level, that still passes 0.85 ns on extracted parasitics, and so does the ECO stage. The nets of a clock tree are those that a clock port reaches through buffers, inverters, delay cells and the clock pins of clock gates; a net is never taken for one by its driver's cell name, since synthesis and repair use clock inverters as logic too (in run 11 the skew stage buffered such a data net). So no net reaches the 0.85 ns at which the ECO stage would repeat it for revision B's 1.0 ns limit, and the ECO stage must add no clock cell (``make checks-eco-clock`` fails if it does). Revision B freezes whatever these steps leave.
+The global-route stage does not balance, since its estimate of the early end of run 9's tree was 0.25 ns late, but it repeats every net of a leaves' parent or of a leaf whose loads pass 0.5 ns of transition at ss on the global routes with a ``clkbuf_16`` at the middle of those loads, since run 9's routed clock edges came out up to 1.66 times their global-route estimate and its only detours were on two parents' nets. The trunk and branch nets run on met3 and met4 as estimated. The skew stage repeats any net of a clock tree, of any level, that still passes 0.85 ns on extracted parasitics, and so does the ECO stage. The nets of a clock tree are those that a clock port reaches through buffers, inverters, delay cells and the clock pins of clock gates; a net is never taken for one by its driver's cell name, since synthesis and repair use clock inverters as logic too. So no net reaches the 0.85 ns at which the ECO stage would repeat it for revision B's 1.0 ns limit, and the ECO stage must add no clock cell (``make checks-eco-clock`` fails if it does). Revision B freezes whatever these steps leave.
 
 The balance target lies below the latest parent, and not at it, so that the insertion delay does not rise above release 1.1's 3.39 ns at ss; the tree skew at ss is then the 0.15 ns above the target plus the spread of the leaves under one parent, about 0.1 ns, where the insertion limit lets the target stand. The balance never makes a parent faster; only the split of the parents' drivers at the clock-tree stage does, and the skew that the late end leaves is the tree's remaining miss.
 
@@ -445,7 +445,7 @@ The script also reports the worst clock-pin slew of each clock. It has no target
 
 The ECO stage must add no clock cell, because a cell added after the clock-tree stage is not balanced against the rest of the tree. ``checks/eco_clock.py`` (``make checks-eco-clock``) compares the routed database before the ECO stage with the one after it. It fails on a clock cell that was added or resized and on a clock load that hangs on a new driver. Clock nets are the nets typed CLOCK and every net that the clock ports reach through buffers, inverters, delay cells and clock gates.
 
-``checks/skew_stage.py`` (``make checks-skew``) judges the skew stage against its input and the flow's clock cells against the clock trees. From the stage's logs it takes each round's measured tree skew and setup slack at ss, finds the database that became ``5_skew.odb`` by its content, and fails if any round up to the kept one raised the skew or lowered the setup slack against its own input. In ``5_skew.odb`` and ``6_final.odb`` it traces the trees from the clock ports as above, without the nets typed CLOCK, and fails on any cell that a clock step of the flow inserted (by the names that the steps give) whose input is not a net of a clock tree. It fails on run 11's build on both counts, and on its two spoiled inputs in ``tests/cases/skew_stage_faults``.
+``checks/skew_stage.py`` (``make checks-skew``) judges the skew stage against its input and the flow's clock cells against the clock trees. From the stage's logs it takes each round's measured tree skew and setup slack at ss, finds the database that became ``5_skew.odb`` by its content, and fails if any round up to the kept one raised the skew or lowered the setup slack against its own input. In ``5_skew.odb`` and ``6_final.odb`` it traces the trees from the clock ports as above, without the nets typed CLOCK, and fails on any cell that a clock step of the flow inserted (by the names that the steps give) whose input is not a net of a clock tree. Each of its two spoiled inputs in ``tests/cases/skew_stage_faults`` must make it fail.
 
 Power
 -----

@@ -166,8 +166,8 @@ proc clock_balance_round {port tolerance target name} {
 # CLOCK NETS
 # The nets of the clock trees are those reached from a root net through buffers, inverters and delay
 # cells, and through the clock pins of clock gates. A net is never taken for a clock net by its driver's
-# cell name alone: synthesis and repair use clock inverters as logic too, and run 11's skew stage put a
-# clock repeater on such a data net. Returns a dict from net name to net.
+# cell name alone, since synthesis and repair use clock inverters as logic too. Returns a dict from net
+# name to net.
 set ::clock_passing {__(clkbuf|clkinv|clkinvlp|clkdlybuf|buf|inv|dlygate|dlymetal)[0-9sd]*_[0-9]+$}
 
 proc clock_tree_nets_below {nets} {

@@ -387,16 +387,13 @@ puts "cts: $copies parents copied beside their leaves"
 
 # DRIVERS OF THE LEAVES' PARENTS SPLIT
 # The copies above sit beside their leaves, so the net that feeds them, one level up, reaches across the
-# tree's region. In run 11 the eight such nets of the register tree spanned 900 to 1,500 um (half
-# perimeter) to 7 to 14 parents, and their clkbuf_16 drivers took 0.55 to 0.8 ns at ss with edges up to
-# 0.93 ns: the late end of the routed tree. The loads of a net whose loads are all leaves' parents, spread over more
-# than 600 um or numbering more than 16, are halved at the median of the longer side until no group is
-# left to halve. The group nearest the driver keeps it, and every other group gets a copy of the driver,
-# placed at the driver and fed from the same net, so that each driver carries a share of the wire and
-# every sink keeps the number of stages that it had. Trials on run 11's placement dropped two other
-# forms: copies at the groups' centres moved the long wire one level up (leaves' parents 2.875 to 3.955
-# ns at ss, against 2.968 to 3.734 ns before), and the split repeated up to the root put 32 loads on
-# the first trunk net.
+# tree's region, and one clkbuf_16 driving such a net alone takes over half a nanosecond at ss with a
+# slow edge: the late end of the routed tree. The loads of a net whose loads are all leaves' parents,
+# spread over more than 600 um or numbering more than 16, are halved at the median of the longer side
+# until no group is left to halve. The group nearest the driver keeps it, and every other group gets a
+# copy of the driver, placed at the driver and fed from the same net, so that each driver carries a share
+# of the wire and every sink keeps the number of stages that it had. Copies at the groups' centres would
+# move the long wire one level up, and a split repeated up to the root would crowd the first trunk net.
 set trunk_copies 0
 set trunk_nets 0
 set leaf_parents [clock_leaf_parents_below $tree_roots]

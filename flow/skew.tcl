@@ -76,8 +76,7 @@ puts "skew: round $round measured in [expr {[clock seconds] - $start}] s"
 # JUDGEMENT OF THE LAST ROUND
 # Each round writes the figures of its input. A round is kept only if its output has no more skew and no
 # less setup slack than its input; otherwise it is rejected, the rounds end, and the stage keeps the
-# round's input. Run 11 kept a round that took the skew from 1.109 to 1.204 ns and the setup slack at ss
-# from 0.264 to 0.073 ns.
+# round's input, so that the stage never hands on a tree or a worst path worse than the one it was given.
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set figures [open $skew_dir/round_$round.figures w]
 puts $figures [format "%.6f %.6f" $skew $setup]
