@@ -22,6 +22,102 @@ Sign-off
 
 Recorded figures (``runs/signoff.csv``): A setup at ss +0.384 ns, hold +0.084 ns, cell area 588,410 um2, power 139.3 mW; B setup +0.416 ns, hold +0.047 ns, cell area 591,620 um2, power 139.5 mW.
 
+Rebuild and sign-off detail
+---------------------------
+
+Run 12's sign-off reports and databases were lost with a change of machine after its records were committed. To take the layout picture and the figures that the records do not hold, acd55ff was built again the same way: one ``make -j3 signoff THREADS=8`` in a clean clone with an empty build folder of its own and nothing else running (2026-12-22, 19:08 to 21:36). Its ``3_place.odb`` (9f0c59a7), ``5_skew.odb`` (1f27bbbb) and ``6_final.odb`` (73cad230) have the content digests that run 12 recorded in ``runs/checks.txt``, and the ``runs/signoff.csv``, ``runs/checks.txt`` and ``runs/clock_tree.rst`` that it wrote equal run 12's byte for byte, so its reports are taken as run 12's. Its stage times: synthesis to placement 12 minutes, clock tree 2, global route 51 (19:22 to 20:13), detailed route 19, skew stage 5, ECO stage 6, revision B's two rounds 10 and 8, and both sign-off runs to 21:36. Both sign-off runs ended as run 12's did::
+
+    SIGNOFF PASS jeddah_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jeddah_eq_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, run 11
+     - A, run 12
+     - B, run 11
+     - B, run 12
+   * - setup WNS at ss, func / shift (ns)
+     - +0.072 / +4.051
+     - +0.384 / +4.032
+     - +0.125 / +3.947
+     - +0.416 / +4.266
+   * - hold at ff, both modes (ns), with 40 ps (A) / 60 ps (B)
+     - +0.056
+     - +0.084
+     - +0.034
+     - +0.047
+   * - worst slew at ss (ns), against 1.5 (A) / 1.0 (B)
+     - 0.39
+     - 0.39
+     - 0.39
+     - 0.39
+   * - port skew of ``clk`` at ss / tt / ff (ns), against 0.5
+     - 0.416 / - / -
+     - 0.286 / 0.145 / 0.085
+     - 0.412 / - / -
+     - 0.286 / 0.144 / 0.085
+   * - placed cells / cell area (um2)
+     - 83,748 / 589,597
+     - 83,698 / 588,407
+     - 83,876 / 593,110
+     - 83,806 / 591,617
+   * - power on the workload (mW), of it the SRAMs
+     - 138.5, 72.5
+     - 139.3, 72.5
+     - 138.8
+     - 139.5, 72.5
+   * - IR drop VPWR / VGND (%)
+     - 0.096 / 0.107
+     - 0.096 / 0.107
+     - 0.096 / 0.107
+     - 0.096 / 0.107
+   * - DRC, LVS, antenna
+     - 0, 10 of 10, 0 nets
+     - 0, 10 of 10, 0 nets
+     - 0, 10 of 10, 0 nets
+     - 0, 10 of 10, 0 nets
+   * - coverage lines / branches, mutants all / control
+     - 99.8% / 99.5%, 29 of 30 / 18 of 20
+     - 99.8% / 99.5%, 29 of 30 / 18 of 20
+     - same RTL as A
+     - same RTL as A
+
+Run 11's port skew was read at ss only. The bench's simulation took 13.2 s in A's sign-off of the rebuild (21.2 s in run 11 on another machine); run 12's own figure was lost with its reports. The surviving mutants are the same three (22, 90 and 101). Setup at ss rose by 0.31 ns in A and 0.29 ns in B against run 11, where the skew stage's trunk repeater had delayed the launching register of the worst path.
+
+Worst paths
+-----------
+
+``scripts/path_excerpt.py`` on the sign-off reports of the rebuild. Revision A, setup at ss, func::
+
+    max path, group clk, slack +0.384 ns (15 paths read)
+      from lane[0].u_lane/update_sample[11]_reg, clock at its pin 3.385 ns after its edge
+      to   lane[0].u_lane/cross_qi[19]_reg, clock at its pin 3.004 ns after its edge
+      capture less launch -0.380 ns, data arrival 14.834 ns
+      launch clock path: clk_root_buffer7488 (clkbuf_16) > gate_clock_buffer_1 (clkbuf_16) > lane[0].u_lane/u_update_gate/u_cell (sdlclkp_4) > clkbuf_0_lane[0].u_lane/update_clock (clkbuf_16) > clock_balance7497 (clkbuf_2) > clkbuf_2_2_0_lane[0].u_lane/update_clock (clkbuf_8) > clkbuf_4_11__f_lane[0].u_lane/update_clock (clkbuf_8)
+      capture clock path: clk_root_buffer7488 (clkbuf_16) > gate_clock_buffer_1 (clkbuf_16) > lane[0].u_lane/u_update_gate/u_cell (sdlclkp_4) > clock_grandparent_2 (clkbuf_16) > clock_balance7511 (clkdlybuf4s15_1) > clock_parent_8 (clkbuf_16) > clkbuf_4_0__f_lane[0].u_lane/update_clock (clkbuf_8)
+
+Revision A, hold at ff, func (shift mode has the same worst slack)::
+
+    min path, group clk, slack +0.084 ns (15 paths read)
+      from u_ring/response_data_hold[21]_reg, clock at its pin 1.117 ns after its edge
+      to   u_ring/response_data_hold[20]_reg, clock at its pin 1.351 ns after its edge
+      capture less launch +0.234 ns, data arrival 1.334 ns
+      launch clock path: ... > clkbuf_2_1_0_clk_root7487 (clkbuf_16) > clkbuf_3_2_0_clk_root7487 (clkbuf_16) > clkbuf_5_9_0_clk_root7487 (clkbuf_8) > clkbuf_leaf_103_clk_root7487 (clkbuf_8)
+      capture clock path: ... > clkbuf_2_1_0_clk_root7487 (clkbuf_16) > clock_grandparent_21 (clkbuf_16) > clock_parent_44 (clkbuf_16) > clkbuf_leaf_75_clk_root7487 (clkbuf_8)
+
+Revision B, setup at ss, func: the same path as A's at +0.415 ns (launch 3.387 ns, capture 3.003 ns). Revision B, hold at ff: ``lane[0].u_lane/imag_sum[12]_reg`` to ``u_error/error_q[3]_reg`` (a scan link from lane 0's MAC-gated tree to the register tree) at +0.047 ns with 60 ps of uncertainty. In shift mode the worst setup path of both revisions is the ``ring_load`` input path (+4.032 ns in A, +4.266 ns in B).
+
+The worst setup path runs inside lane 0's update-gated tree, its launching flop 0.38 ns later than its capturing flop. The worst hold paths of both revisions are scan links between flops on different leaves' parents, the case that the ff link-skew target does not cover (review finding R16).
+
+Own checks
+----------
+
+The own checks of A (``runs/checks.txt``) pass and reject their spoiled inputs, except the clock-tree check, which fails on the targets above and still rejects its spoiled input. In the rebuild, the reports pass and reject their spoiled inputs: 5,697 antenna diodes on 1,105 nets, 16 of them on nets into SRAM inputs; worst SRAM input 0.41 ns at ss (``din0[20]`` of lane 0's delay bank), 5 of 320 capture flops more than 50 um from their data pin, 288 of 347 port registers more than 100 um from their clock pin; worst control-net slew at ss ``test_mode`` 0.28 ns, ``scan_en`` 0.91 ns, core reset tree 0.96 ns, ring reset tree 0.79 ns. The views pass their check (43 passed) and reject their spoiled copies. The flow buffers 64 inputs and 20 outputs (cells ``input*`` and ``output*`` counted on ``6_final.odb``).
+
+Revision B's own check passes in the rebuild: 108 cells added and 515 resized, 623 of A's 83,698 cells (0.74% against at most 4%); hold cells 119, 0.21% of the cell area against under 8%; 360 cells of A moved, the largest by 15.42 um; the power grid (90,256 special shapes) and clock tree (1,185 clock nets, 8,246 pins) as in A. It rejects its spoiled databases. B's own timing report lists no slew net and no hold endpoint on its final database (setup +0.4155 ns at slow, hold +0.0465 ns at fast).
+
 Clock tree
 ----------
 
@@ -97,4 +193,4 @@ What is open
 
 - The ``clk`` tree still misses every target (``signoff/pending``); the project holds revision A as not signed off while both sign-off runs pass.
 - Global route took 58 minutes (09:29 to 10:27) against 16 in run 11; the cause was not found.
-- The sign-off port skew, worst paths, layout picture and the README's figure table were not yet taken from run 12.
+- The bench's simulation time of run 12 is not known; only the rebuild's (13.2 s) is.

@@ -6,7 +6,7 @@ One row for each run that decided something. Setup figures are at ss_100C_1v60 i
 wires, and every SRAM figure rests on the typical-only SRAM view, so those figures are estimates. Cell area
 leaves out macros and tap cells. Run 6's figures are the flow's own after clock-tree repair. Run 7's timing
 figures are sign-off's, with extracted parasitics, and hold is the worst over the corners (ff_n40C_1v95).
-Run 8's to run 11's timing figures are sign-off's too. ``runs/signoff.csv`` holds the main figures of run 11 (release 1.2) for both revisions as ``signoff run --record`` wrote them; run 9's are in the file at a55d190 and run 10's at 6ca8f9b. The rows of runs 9 to 11 are revision A; revision B's figures are in their records.
+Run 8's to run 12's timing figures are sign-off's too. ``runs/signoff.csv`` holds the main figures of run 12 (release 1.3) for both revisions as ``signoff run --record`` wrote them; run 9's are in the file at a55d190, run 10's at 6ca8f9b and run 11's at 8160d1c. The rows of runs 9 to 12 are revision A; revision B's figures are in their records.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,13 @@ Run 8's to run 11's timing figures are sign-off's too. ``runs/signoff.csv`` hold
      - 0
      - 589,597
      - 17_release_1_2.rst
+   * - 12
+     - 4168fc7
+     - release 1.3: skew stage judged round by round, clock nets traced from the clock ports, drivers of wide leaves' parent nets split, global route repaired again while misses remain; revisions A and B to GDS, views and sign-off in one ``make signoff`` (acd55ff)
+     - +0.384
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 588,407
+     - 18_release_1_3.rst
